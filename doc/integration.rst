@@ -1,0 +1,197 @@
+ZMC integration notes
+=====================
+
+The ZMC is handed over as one hard block, ``zmc_top``, a 642 x 321 um
+rectangle in ASAP7 with the eight ``zmc_slice`` partitions and its 80 SRAM
+macros inside. It sits with the host front end and the AXI4-Lite master to
+its west, the flash back end to its east and the read path to its north.
+These notes cover what the chip needs to connect it. The ports and their
+behavior are given in the ZMC interface.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 18 50
+
+   * - Clock
+     - Functional
+     - Shift
+     - Source
+   * - ``clk_core``
+     - 870 ps
+     - 10 ns
+     - Chip core clock, enters on the south edge at the middle
+   * - ``clk_axil``
+     - 1740 ps
+     - 10 ns
+     - ``clk_core`` divided by two outside the block, enters on the west edge
+
+The two clocks are related. Their rising edges must be aligned at the ports,
+because the block times every path between them as an ordinary path of one
+core period, with no synchronizer. Any offset between the two at our ports
+beyond the 8 ps hold and 26 ps setup uncertainty must be given to us as clock
+latency so that the block's constraints can carry it. There is no
+asynchronous clock. In shift mode both clocks run at 100 MHz with
+``scan_en`` high.
+
+Inside the block the core trunk is balanced to the slices' registers, so the
+block's clock insertion delay is that of its registers, taken from its timing
+views at each corner.
+
+
+Reset sequencing
+----------------
+
+Both resets are active low and may be asserted asynchronously. Each is sampled
+by two flops of its own clock, and both clocks must run while a reset is
+asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Case
+     - Sequence
+   * - Power-up
+     - Assert both resets together with both clocks running, for as long as
+       the ZMC interface (Resets) asks. Release in either order. The core
+       domain then sweeps its memories and the ports open.
+   * - After scan
+     - Bring ``scan_en`` low, then assert both resets together as at
+       power-up, before any functional traffic. Shift leaves both domains at
+       random values, and a core reset alone would leave the configuration
+       registers random.
+   * - Core reset alone
+     - Assert ``rst_core_n`` alone. Every zone comes back empty with a new
+       generation and the counters are cleared. The flash back end must not
+       deliver completions for blocks appended before it, and the host front
+       end must take its outstanding commands as lost. Configuration is kept.
+   * - AXI reset alone
+     - Assert ``rst_axil_n`` alone. The AXI port returns to idle and drops a
+       transaction in progress. Configuration and counters are kept, and core
+       traffic goes on.
+
+``STATUS`` reads 1 while the core domain is in reset or sweeping, but the AXI
+address channels are closed in that time. Firmware that needs to know when the
+block is up can simply issue a read and wait for it to be accepted.
+
+
+Port budgets
+------------
+
+Every port is registered beside its pin. The block's constraints take these
+external delays, counted from the mean clock arrival at the block's
+registers, with each input driven by ``BUFx4_ASAP7_75t_R`` and each output
+loaded with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 18 18 26
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Neighbor
+   * - ``host_*``
+     - ``clk_core``
+     - 0 to 350 ps
+     - 0 to 350 ps
+     - Host front end, adjacent
+   * - ``rdp_*``
+     - ``clk_core``
+     - 0 to 390 ps
+     - 0 to 390 ps
+     - Read path, north
+   * - ``fbe_*``
+     - ``clk_core``
+     - 0 to 470 ps
+     - 0 to 470 ps
+     - Flash back end, across the die
+   * - ``axil_*``
+     - ``clk_axil``
+     - 0 to 870 ps
+     - 0 to 870 ps
+     - AXI4-Lite master
+
+The neighbors must meet the rest of each period on their side, in both
+directions, at the slow corner with OCV, and hold at the fast one. Resets and
+scan ports are not timed against a neighbor.
+
+
+Pin sides
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 12
+
+   * - Edge
+     - Ports
+     - Pins
+   * - West
+     - ``host_cmd_*``, ``host_resp_*``, all ``axil_*``, ``clk_axil``,
+       ``rst_axil_n``, at the spine's west end
+     - 310
+   * - East
+     - ``fbe_cpl_*``, ``fbe_fill_*``, ``fbe_flush_*``, at the spine's east end
+     - 646
+   * - North
+     - ``rdp_lkp_*``, ``rdp_res_*``, centerd over the middle channel
+     - 164
+   * - South
+     - ``clk_core``, ``rst_core_n`` at the middle channel, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - 37
+
+Pins are on the horizontal layers M4 and M6 on the west and east edges, and
+on the vertical layers M5 and M7 on the north and south edges. The block uses
+M1 to M7 for signals and M8 and M9 for its power mesh.
+
+
+Power
+-----
+
+The block has one supply, VDD, and one ground, VSS. They are brought in on the
+top's M9 at bump sites on a 50 um pitch for each rail, over the whole block.
+The M8 and M9 mesh carries them to the spine and, by stacked vias, to each
+slice's M6 straps. The block's static IR drop budget is 3%, split 1.0% inside
+a slice and 2.0% in the top's grid. Drop outside the block, in the package and
+bumps, is the chip's to budget. The macros draw 12.8 mW a slice at full
+activity, 102.4 mW in all, and the cell power at full load and at idle is
+given with the hand-off.
+
+
+Hand-off views
+--------------
+
+The Makefile builds every view from a clean checkout, for each level and for
+both releases: the pre-update sign-off, and the ECO under the updated kit, in
+which outline, pins and macros stay where they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Contents
+   * - GDS
+     - ``zmc_slice`` and ``zmc_top``, the top merged with its slices and
+       macros
+   * - LEF
+     - Abstract of ``zmc_slice`` and of ``zmc_top``
+   * - Liberty
+     - Timing views of ``zmc_slice`` and ``zmc_top`` at the slow, fast and
+       typical corners, one corner a file
+   * - Netlist
+     - Final Verilog netlist of each level
+   * - SPEF
+     - Extracted parasitics of each level at each corner
+   * - SDC
+     - Constraints of each level for the ``func`` and ``shift`` modes
+
+The ECO release also carries the count of cells changed, added and removed at
+each level.
