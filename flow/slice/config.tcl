@@ -1,0 +1,44 @@
+# Slice floorplan and scan settings, read by every stage and by the floorplan check
+
+set design zmc_slice
+set build_dir build/zmc_slice
+if {[info exists ::env(SLICE_NETLIST)] && $::env(SLICE_NETLIST) ne ""} {
+    set netlist $::env(SLICE_NETLIST)
+} else {
+    set netlist $build_dir/synth/synth.v
+}
+set func_sdc constraints/zmc_slice_func.sdc
+set shift_sdc constraints/zmc_slice_shift.sdc
+
+# Core size in placement sites (0.054 um) and rows (0.27 um): 136.08 x 108.54 um.
+# The synthesized cells and taps fill 54% of the rows at placement, which
+# leaves the clock tree and repair room up to 62%. The margin between core and
+# die keeps the row ends clear of the port pins.
+set core_sites 2520
+set core_rows 402
+set core_margin 1.08
+
+# Halo around every macro, and the gap that the outer macro of a side-by-side
+# pair keeps for its pins, which face the back of the inner one.
+set macro_halo 2.0
+set pin_access_gap 4.0
+
+# Ports on the north edge, centred, on the vertical layer above the macros'
+# pin layer. The 652 ports two M5 tracks apart take 62.6 um.
+set port_edge top
+set port_layer M5
+set port_span 64.0
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 20
+
+# scan
+set scan_chains 8
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+
+# utilization
+set utilization_target 62.0
+set place_density 0.70

@@ -1,0 +1,42 @@
+# Slice power grid: rails on M1 and M2, straps on M5 and M6, supply pins on the M6 straps
+
+source flow/common.tcl
+source flow/slice/config.tcl
+
+read_db $build_dir/2_scan_swap.odb
+read_sdc $func_sdc
+setup_design
+
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cells. A pair of straps every 5.4 um (20 rows) takes about 7% of
+# the M5 tracks and 14% of the M6 tracks, and leaves the rest to signals.
+define_pdn_grid -name slice -voltage_domains CORE -pins M6
+add_pdn_stripe -grid slice -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid slice -layers {M1 M2}
+add_pdn_connect -grid slice -layers {M2 M5}
+add_pdn_connect -grid slice -layers {M5 M6}
+
+# Macros. Their supply pins are M4 bars across the whole macro, and every M5
+# strap that crosses one drops a via onto it.
+set macro_masters_placed {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_masters_placed [[$inst getMaster] getName]
+    }
+}
+define_pdn_grid -name macros -macro -cells [lsort -unique $macro_masters_placed] \
+    -halo [lrepeat 4 $macro_halo] -voltage_domains CORE
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+run_hook pdn
+save_stage 3_pdn
