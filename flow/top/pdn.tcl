@@ -1,0 +1,87 @@
+# Top power grid: rails, an M7 to M9 mesh and vias down to the slices
+
+source flow/common.tcl
+source flow/top/config.tcl
+read_slice_views
+
+read_db $build_dir/2_scan_swap.odb
+read_sdc $func_sdc
+setup_top
+
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cells and mesh. The M5 and M6 straps repeat every 10.8 um, twice
+# the slice's pitch, because the spine needs its M6 tracks for the long
+# buses. pdngen cuts them where the slices block those layers.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 1.2
+# The M9 offset puts two straps of each rail 5 um either side of each of its
+# bump sites below.
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 3.92
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+
+# Via cuts above M6 are spread to the kit's spacing rules: 45 nm between V6
+# cuts and the wider pitch that the M8 to M9 array needs.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Slices: their supply pins are the M6 straps, which the M7 straps cross
+define_pdn_grid -name slices -macro -cells $slice_master -voltage_domains CORE
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+# Bump sites for the static drop analysis. Each rail has a bump every 50 um in
+# x and y, VDD at odd multiples of 25 um and VSS at even ones, so the two
+# rails form a checkerboard. A bump feeds its net's M9 straps under its 16 um
+# pad, at the pad's middle and at both of its edges.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set bump_pitch 50.0
+set pad_half 8.0
+
+file mkdir $build_dir/reports
+set sources [open $build_dir/reports/power_sources.toml w]
+foreach net_name {VDD VSS} first {25.0 50.0} {
+    set straps {}
+    foreach wire [[$block findNet $net_name] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+                lappend straps [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            }
+        }
+    }
+    set straps [lsort -real -unique $straps]
+    set points {}
+    for {set y $first} {$y <= $die_height - $pad_half} {set y [expr {$y + $bump_pitch}]} {
+        for {set x $first} {$x <= $die_width - $pad_half} {set x [expr {$x + $bump_pitch}]} {
+            foreach strap $straps {
+                if {abs($strap - $x) > $pad_half} continue
+                foreach dy [list [expr {-$pad_half}] 0.0 $pad_half] {
+                    lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $dy}]]
+                }
+            }
+        }
+    }
+    puts $sources "sources.$net_name = \[[join $points {, }]\]"
+    puts "bumps: [llength $points] source points on $net_name"
+}
+close $sources
+
+run_hook pdn
+save_stage 3_pdn

@@ -1,0 +1,261 @@
+# Top placement: global placement, spine scan chains, repair and legal places
+
+source flow/common.tcl
+source flow/top/config.tcl
+read_slice_views
+
+read_db $build_dir/3_pdn.odb
+read_sdc $func_sdc
+setup_top
+file mkdir $build_dir/reports
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The flow leaves scan_en free, so that repair builds a buffer tree for it and
+# the shift paths are timed with the rest. Each sign-off mode holds it again.
+unset_case_analysis [get_ports $scan_enable]
+
+# A first placement by wire length alone gives the flops' places for the scan
+# chains, before timing-driven placement buffers the nets of the scan inputs.
+global_placement -density $place_density
+
+# scan chains
+
+# The clock port that a register's clock pin comes from, through clock gates
+# and buffers
+proc clock_source {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {1} {
+        foreach term [$net getBTerms] {
+            return [$term getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            error "no clock port found for [$inst getName]"
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            error "clock of [$inst getName] comes from $master"
+        }
+    }
+}
+
+proc location {inst} {
+    lassign [$inst getLocation] x y
+    list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]
+}
+
+# Columns 2 um wide, taken from east to west, and walked down and up in turn
+proc snake_order {flops} {
+    set keyed {}
+    set east [tcl::mathfunc::max {*}[lmap entry $flops {lindex $entry 1}]]
+    foreach entry $flops {
+        lassign $entry inst x y
+        set column [expr {int(($east - $x) / 2.0)}]
+        set along [expr {$column % 2 ? $y : -$y}]
+        lappend keyed [list $column $along $inst]
+    }
+    lmap entry [lsort -index 0 -integer [lsort -index 1 -real $keyed]] {lindex $entry 2}
+}
+
+proc output_net {inst} {
+    set iterm [$inst findITerm QN]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block "[$inst getName]_scan"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Threads the flops from the net of a scan input and returns the net of the
+# last scan output.
+proc thread_chain {net order} {
+    foreach inst $order {
+        [$inst findITerm SI] connect $net
+        set net [output_net $inst]
+    }
+    return $net
+}
+
+set core_flops {}
+set axil_flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set entry [list $inst {*}[location $inst]]
+    switch [clock_source $inst] {
+        clk_core {lappend core_flops $entry}
+        clk_axil {lappend axil_flops $entry}
+        default  {error "[$inst getName] is clocked from [clock_source $inst]"}
+    }
+}
+
+# Core chains 0 to 7 run through the spine flops of the north half and then
+# into slice 0; chains 8 to 15 through the south half and into slice 4. Each
+# half is cut into strips of equal count from west to east.
+set slice_bottoms {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $slice_master} {
+        lappend slice_bottoms [expr {[[$inst getBBox] yMin] / double($dbu)}]
+    }
+}
+set spine_middle [expr {([tcl::mathfunc::max {*}$slice_bottoms] - $spine_height / 2.0)}]
+set halves [list [lmap entry $core_flops {if {[lindex $entry 2] < $spine_middle} continue; set entry}] \
+                 [lmap entry $core_flops {if {[lindex $entry 2] >= $spine_middle} continue; set entry}]]
+set chain_file [open $build_dir/reports/scan_chains.txt w]
+foreach half $halves first_chain [list 0 $slice_chains] {
+    set half [lsort -real -index 1 $half]
+    set count [llength $half]
+    for {set strip 0} {$strip < $slice_chains} {incr strip} {
+        set chain [expr {$first_chain + $strip}]
+        set flops [lrange $half [expr {$strip * $count / $slice_chains}] [expr {($strip + 1) * $count / $slice_chains - 1}]]
+        set order [snake_order $flops]
+
+        # The scan input's net reaches the first slice of the row; the spine
+        # flops go in between.
+        set port_net [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
+        set slice_input {}
+        foreach iterm [$port_net getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] eq $slice_master} {
+                lappend slice_input $iterm
+            }
+        }
+        if {[llength $slice_input] != 1} {
+            error "$scan_in_port\[$chain\] reaches [llength $slice_input] slice pins"
+        }
+        set slice_input [lindex $slice_input 0]
+        $slice_input disconnect
+        $slice_input connect [thread_chain $port_net $order]
+        puts $chain_file "chain $chain [llength $order] [join [lmap inst $order {$inst getName}]] [[$slice_input getInst] getName]/[[$slice_input getMTerm] getName]"
+    }
+}
+
+# The clk_axil chain, the last one, replaces the buffer from its scan input to
+# its scan output. It must not end on a reset synchronizer's first stage.
+set axil_chain $scan_chains
+set out_term [$block findBTerm "$scan_out_port\[$axil_chain\]"]
+set old_net [$out_term getNet]
+$out_term disconnect
+foreach iterm [$old_net getITerms] {
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        error "$scan_out_port\[$axil_chain\] is driven by [[$inst getMaster] getName]"
+    }
+    odb::dbInst_destroy $inst
+}
+if {[llength [$old_net getBTerms]] == 0} {
+    odb::dbNet_destroy $old_net
+}
+
+set order [snake_order $axil_flops]
+if {[string match *reset_sync*stage1* [[lindex $order end] getName]]} {
+    set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+}
+set in_net [[$block findBTerm "$scan_in_port\[$axil_chain\]"] getNet]
+thread_chain $in_net $order
+$out_term connect [output_net [lindex $order end]]
+puts $chain_file "chain $axil_chain [llength $order] [join [lmap inst $order {$inst getName}]]"
+close $chain_file
+puts "scan: [llength $core_flops] core flops in $scan_chains chains, [llength $axil_flops] clk_axil flops in chain $axil_chain"
+
+# timing-driven placement with the chains in
+run_hook global_place
+global_placement -timing_driven -density $place_density
+
+# electrical repair and legal places
+estimate_parasitics -placement
+buffer_ports
+repair_design
+run_hook detail_place
+detailed_placement
+
+# Setup repair on the long spine wires, with the scan enable held low again
+# as in the functional mode
+set_case_analysis 0 [get_ports $scan_enable]
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# timing at the slow corner, ideal clocks
+estimate_parasitics -placement
+set report $build_dir/reports/place_timing.rpt
+report_worst_slack -max -digits 1 > $report
+report_tns -max -digits 1 >> $report
+report_checks -scenes slow -path_delay max -group_path_count 30 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew capacitance fanout} -digits 1 >> $report
+report_design_area >> $report
+run_hook place_report
+
+# Spine cut: signal nets with pins on both sides of the die's middle. Each is
+# counted under the register, slice pin or port that drives it, found back
+# through repair buffers, so the figure compares with the planned cut.
+proc cut_source {net} {
+    while {1} {
+        foreach term [$net getBTerms] {
+            if {[$term getIoType] eq "INPUT"} {
+                return "port [regsub {\[\d+\]$} [$term getName] {}]"
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return "undriven"
+        }
+        set inst [$driver getInst]
+        if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm A] getNet]
+            continue
+        }
+        if {[[$inst getMaster] isBlock]} {
+            return "[$inst getName]/[regsub {\[\d+\]$} [[$driver getMTerm] getName] {}]"
+        }
+        # registers by module, generate block and name; gates keep no module
+        set name [regsub -all {\\} [$inst getName] {}]
+        if {[regexp {^(u_\w+)\.(?:g_(\w+)\[\d+\]\.)?(\w+)} $name -> module generate register]} {
+            return [join [lsearch -all -inline -not [list $module $generate $register] {}] .]
+        }
+        return "spine logic"
+    }
+}
+
+set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+set crossing 0
+set sources {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set west 0
+    set east 0
+    foreach pin [concat [$net getITerms] [$net getBTerms]] {
+        set box [$pin getBBox]
+        if {[$box xMin] + [$box xMax] < 2 * $middle} {incr west} else {incr east}
+    }
+    if {$west && $east} {
+        incr crossing
+        dict incr sources [cut_source $net]
+    }
+}
+set cut_file [open $build_dir/reports/spine_cut.txt w]
+puts $cut_file "nets crossing x = [format %.3f [expr {$middle / double($dbu)}]] um: $crossing"
+foreach {source count} [lsort -stride 2 -index 1 -integer -decreasing $sources] {
+    puts $cut_file [format "%6d  %s" $count $source]
+}
+close $cut_file
+puts "spine cut: $crossing nets"
+
+save_stage 4_place
