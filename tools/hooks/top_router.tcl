@@ -1,0 +1,9 @@
+# Hooks of the router's own commands for the top's layout stages, sourced when
+# FLOW_TOOL_HOOKS names this file
+
+# Each late register and port of the placed top, with its time split into
+# logic, wire and clock, for the run records.
+proc hook_place_report {} {
+    report_failing_paths -format tsv -scene slow -slack_max 20 \
+        -file $::build_dir/reports/place_failing.tsv
+}
