@@ -12,3 +12,9 @@ proc hook_place_report {} {
 proc options_clock_tree_synthesis {} {
     list -max_skew $::clock_skew_limit
 }
+
+# Hold repair lifts the ends under the margin to it and pads no others. With
+# padding, the repair after global routing took 503 buffers for 38 ends.
+proc options_repair_timing {} {
+    list -hold_missed_only
+}
