@@ -21,7 +21,12 @@ set_timing_derate -cell_delay -late 1.10 $macros
 set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The slice's timing views are written with timing_view set and no driving
+# cell, because the model would count the driver into every arc and the top
+# would then read hold from the slice about 20 ps too good.
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # spine interfaces

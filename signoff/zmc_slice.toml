@@ -4,8 +4,8 @@ design = "designs/zmc_slice.json"
 
 [files]
 synth = "build/zmc_slice/synth/synth.v"
-def = "build/zmc_slice/flow/final.def"
-gds = "build/zmc_slice/flow/final.gds"
+def = "build/zmc_slice/6_final.def"
+gds = "build/zmc_slice/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -58,6 +58,8 @@ foreach inst [$block getInsts] {
         lappend macros $inst
     } elseif {[$master getType] eq "CORE_WELLTAP" || [[$inst getMaster] getName] eq $tap_master} {
         lappend taps $inst
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+        continue
     } elseif {[$master isCore]} {
         lappend stdcells $inst
     }
@@ -137,7 +139,8 @@ foreach cell [concat $stdcells $taps] {
 }
 verdict keepouts [expr {$intruders == 0}] "$intruders cells inside a macro halo or pin-access gap"
 
-# utilization over the rows, which tapcell cut around macros and halos
+# Utilization over the rows, which tapcell cut around macros and halos. Fill
+# is left out, so a routed database reads the same as a placed one.
 set row_area 0.0
 foreach row [$block getRows] {
     lassign [microns [$row getBBox]] x0 y0 x1 y1

@@ -28,6 +28,7 @@ set pin_access_gap 4.0
 set port_edge top
 set port_layer M5
 set port_span 64.0
+set port_buffer BUFx4_ASAP7_75t_R
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_R
@@ -42,3 +43,25 @@ set scan_out_port scan_out
 # utilization
 set utilization_target 62.0
 set place_density 0.70
+
+# clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_cluster_diameter 20
+set clock_skew_limit 25
+set macro_clock_buffer BUFx12_ASAP7_75t_L
+
+# Repair margins. Hold keeps 10 ps in hand because hold inside the slice
+# reads a few ps worse in flat timing across the hierarchy than alone.
+set setup_margin 0
+set hold_margin 10
+
+# routing
+set signal_layers M2-M6
+set top_routing_layer M6
+set routing_adjustment 0.25
+# Fill in every Vt, so that each gap takes the implant of its neighbours
+set fill_cells [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+set physical_cells [concat $fill_cells $tap_master]

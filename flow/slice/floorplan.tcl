@@ -78,12 +78,15 @@ foreach inst [lreverse $data_rams] {
 
 # Tag macros in two columns of two above the data pair, next to the data
 # macros' address pins, which sit at the north end of their pin edge. The
-# outer column faces the back of the inner one across a pin-access gap.
+# outer column faces the back of the inner one across a pin-access gap. The
+# two macros of a column keep a halo between them, because the lowest pin of
+# the upper one lies 48 nm above its edge and the router can't space a wire
+# to it from the lower one's obstruction.
 set tag_y0 [expr {$core_y0 + $ram_height + $macro_halo}]
 foreach inst $tag_rams index {0 1 2 3} {
     set column [expr {$index / 2}]
     set x [expr {$core_x1 - ($column + 1) * $tag_width - $column * $pin_access_gap}]
-    set y [expr {$tag_y0 + ($index % 2) * $tag_height}]
+    set y [expr {$tag_y0 + ($index % 2) * ($tag_height + $macro_halo)}]
     place_on_grid $inst $x $y R0
 }
 

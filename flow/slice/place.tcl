@@ -111,6 +111,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 close $chain_file
 puts "scan: $flop_count flops in $scan_chains chains"
 
+# A buffer on every port but the clock, so that no port meets logic
+# directly and the top sees one known cell at each pin
+buffer_ports -inputs -outputs
+
+# buffer_ports leaves out inputs under case analysis, which holds the scan
+# enable, so that one gets its buffer by hand. Repair would take it out
+# again, since the enable is constant in both modes.
+set enable_net [[$block findBTerm $scan_enable] getNet]
+set enable_buffer [insert_buffer -net [get_nets [$enable_net getName]] -buffer_cell $port_buffer \
+    -buffer_name ${scan_enable}_port -net_name ${scan_enable}_buffered]
+set_dont_touch $enable_buffer
+
 # electrical repair and legal places
 estimate_parasitics -placement
 repair_design

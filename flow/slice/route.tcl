@@ -1,0 +1,120 @@
+# Slice routing: global route and repair, detailed route, fill, final views
+
+source flow/common.tcl
+source flow/slice/config.tcl
+
+read_db $build_dir/5_cts.odb
+setup_design
+set_wire_rc -clock -layer $clock_wire_layer
+set ::clock_tree_built 1
+read_sdc $func_sdc
+unset_case_analysis [get_ports $scan_enable]
+file mkdir $build_dir/reports
+
+set block [ord::get_db_block]
+
+# global route
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+global_route -congestion_report_file $build_dir/reports/congestion.rpt
+run_hook global_route
+
+# Setup and hold on the global routes, then the moved cells routed again
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $build_dir/reports/global_route_timing.rpt
+report_worst_slack -min -digits 1 >> $build_dir/reports/global_route_timing.rpt
+repair_design
+repair_timing -setup -setup_margin $setup_margin {*}[hook_options repair_timing]
+repair_timing -hold -hold_margin $hold_margin {*}[hook_options repair_timing]
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file $build_dir/reports/congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 >> $build_dir/reports/global_route_timing.rpt
+report_tns -max -digits 1 >> $build_dir/reports/global_route_timing.rpt
+report_worst_slack -min -digits 1 >> $build_dir/reports/global_route_timing.rpt
+report_tns -min -digits 1 >> $build_dir/reports/global_route_timing.rpt
+
+# Antennas. The kit's technology has no antenna rules and no diode cell, so
+# the check runs and nothing is ever there to repair.
+set antenna_violations [check_antennas -report_file $build_dir/reports/antenna_global_route.rpt]
+puts "antennas: $antenna_violations nets over the rules after global route"
+
+# detailed route
+detailed_route -output_drc $build_dir/reports/drc.rpt -top_routing_layer $top_routing_layer \
+    {*}[hook_options detailed_route]
+run_hook detailed_route
+set antenna_violations [check_antennas -report_file $build_dir/reports/antenna.rpt]
+set drc_count 0
+if {[file exists $build_dir/reports/drc.rpt]} {
+    set drc_file [open $build_dir/reports/drc.rpt]
+    set drc_count [regexp -all -line {^\s*violation type} [read $drc_file]]
+    close $drc_file
+}
+puts "routing: $drc_count violations, $antenna_violations antenna violations"
+
+# Fill every gap in the rows. Fill goes in after routing, so it has no
+# wires to meet, and its supply pins join the rails.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Nets with two or more pins and no wire
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins >= 2 && [$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
+puts "routing: [llength $unrouted] unrouted nets [lrange $unrouted 0 9]"
+
+# The database and the DEF are written before extraction, which drops the
+# router's patches.
+save_stage 6_final
+write_verilog -remove_cells $physical_cells $build_dir/6_final.v
+
+# extracted timing, each corner reading the parasitics
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+foreach scene {slow fast} {
+    read_spef -corner $scene $build_dir/6_final.spef
+}
+
+set report $build_dir/reports/final_timing.rpt
+report_worst_slack -max -digits 1 > $report
+report_tns -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_tns -min -digits 1 >> $report
+foreach scene {slow fast} {
+    report_clock_skew -scenes $scene -digits 1 >> $report
+}
+report_checks -scenes slow -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew capacitance fanout} -digits 1 >> $report
+report_checks -scenes fast -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew capacitance fanout} -digits 1 >> $report
+foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+    set enable [get_pins [get_full_name $gate]/ENA]
+    report_checks -scenes slow -path_delay max -to $enable -format end -digits 1 >> $report
+    report_checks -scenes fast -path_delay min -to $enable -format end -digits 1 >> $report
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+report_clock_arrivals clk_core {slow fast} $build_dir/reports/final_clock.rpt
+run_hook final_report
+
+# Figures that the flow's own check holds the routed slice to
+set summary [open $build_dir/reports/route_summary.txt w]
+puts $summary "unrouted [llength $unrouted]"
+puts $summary "drc $drc_count"
+puts $summary "antenna $antenna_violations"
+proc worst_slack_of {scene side} {
+    with_output_to_variable text {report_checks -scenes $scene -path_delay $side -format end -digits 1}
+    set slacks [lmap {match slack} [regexp -all -inline {(-?[0-9.]+) \((?:MET|VIOLATED)\)} $text] {set slack}]
+    tcl::mathfunc::min {*}$slacks
+}
+foreach scene {slow fast} {
+    puts $summary "setup_$scene [worst_slack_of $scene max]"
+    puts $summary "hold_$scene [worst_slack_of $scene min]"
+}
+close $summary
