@@ -36,6 +36,7 @@ include tools/tools.mk
 -include model/cases.mk
 -include tb/bench.mk
 -include flow/flow.mk
+-include checks/checks.mk
 
 # Defaults that the flow's fragment may override
 SYNTH_SDC_zmc_slice ?= constraints/zmc_slice_func.sdc
