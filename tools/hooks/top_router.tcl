@@ -7,3 +7,8 @@ proc hook_place_report {} {
     report_failing_paths -format tsv -scene slow -slack_max 20 \
         -file $::build_dir/reports/place_failing.tsv
 }
+
+# The router's tree builder spends skew on setup unless it is bounded.
+proc options_clock_tree_synthesis {} {
+    list -max_skew $::clock_skew_limit
+}
