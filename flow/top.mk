@@ -1,6 +1,6 @@
-# Layout of the top: floorplan, scan swap, power grid and placement.
-# Needs the tools' make include for route_stage and TOOL_VERSIONS, and the
-# slice's abstract and timing views.
+# Layout of the top from floorplan to GDS, its floorplan check and flat timing
+# across both levels. Needs the tools' make include for route_stage and
+# TOOL_VERSIONS, and the slice's views and GDS.
 
 TOP_BUILD      := build/zmc_top
 TOP_NETLIST    ?= $(TOP_BUILD)/synth/synth.v
@@ -15,14 +15,21 @@ SLICE_VIEWS := $(SLICE_ABSTRACT)/zmc_slice.lef \
                     $(SLICE_ABSTRACT)/zmc_slice_typical.lib)
 TOP_SHARED := flow/common.tcl flow/top/config.tcl constraints/zmc_top_func.sdc $(TOP_HOOKS) $(SLICE_VIEWS)
 
+# what the rest of the build takes from the top's layout
 PLACED_DEF_zmc_top := $(TOP_BUILD)/4_place.def
+FINAL_zmc_top      := $(TOP_BUILD)/flow/final.def $(TOP_BUILD)/flow/final.gds
+FLOW_CI_STEPS      += top-check top-route
+SIGNOFF_SCRIPTS    += flat-timing
 
-.PHONY: top-floorplan top-scan top-pdn top-place top-picture
+.PHONY: top-floorplan top-scan top-pdn top-place top-cts top-route top-gds top-check top-picture flat-timing
 top-floorplan: $(TOP_BUILD)/1_floorplan.odb
 top-scan:      $(TOP_BUILD)/2_scan_swap.odb
 top-pdn:       $(TOP_BUILD)/3_pdn.odb
 top-place:     $(TOP_BUILD)/4_place.odb
-top-picture:   $(TOP_BUILD)/place.png
+top-cts:       $(TOP_BUILD)/5_cts.odb
+top-route:     $(TOP_BUILD)/6_final.odb
+top-gds:       $(TOP_BUILD)/flow/final.gds
+top-picture:   $(TOP_BUILD)/place.png $(TOP_BUILD)/final.png
 
 $(TOP_STAMPS) $(TOP_LOGS):
 	mkdir -p $@
@@ -40,6 +47,8 @@ $(eval $(call top_key,floorplan,$(TOP_NETLIST) $(TOP_SHARED) flow/top/floorplan.
 $(eval $(call top_key,scan_swap,$(TOP_STAMPS)/floorplan.key $(TOP_SHARED) flow/top/scan_swap.tcl))
 $(eval $(call top_key,pdn,$(TOP_STAMPS)/scan_swap.key $(TOP_SHARED) flow/top/pdn.tcl))
 $(eval $(call top_key,place,$(TOP_STAMPS)/pdn.key $(TOP_SHARED) flow/top/place.tcl))
+$(eval $(call top_key,cts,$(TOP_STAMPS)/place.key $(TOP_SHARED) flow/top/cts.tcl))
+$(eval $(call top_key,route,$(TOP_STAMPS)/cts.key $(TOP_SHARED) flow/top/route.tcl))
 
 define top_stage
 $(TOP_BUILD)/$(1).odb: $(TOP_STAMPS)/$(2).key | $(3) $(TOP_LOGS)
@@ -55,10 +64,53 @@ $(eval $(call top_stage,1_floorplan,floorplan))
 $(eval $(call top_stage,2_scan_swap,scan_swap,$(TOP_BUILD)/1_floorplan.odb))
 $(eval $(call top_stage,3_pdn,pdn,$(TOP_BUILD)/2_scan_swap.odb))
 $(eval $(call top_stage,4_place,place,$(TOP_BUILD)/3_pdn.odb))
+$(eval $(call top_stage,5_cts,cts,$(TOP_BUILD)/4_place.odb))
+$(eval $(call top_stage,6_final,route,$(TOP_BUILD)/5_cts.odb))
 
-# OpenROAD draws the picture from the DEF, offscreen.
+# The route stage writes these beside its database.
+$(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb ;
+
+# GDS: the routed DEF with the kit's cell layouts and the slice's own GDS,
+# merged by KLayout. It waits for the slice's GDS.
+SLICE_GDS ?= $(SLICE_BUILD)/6_final.gds
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(SLICE_GDS) $(SLICE_ABSTRACT)/zmc_slice.lef flow/top/gds.py | $(TOP_LOGS)
+	klayout -zz -r flow/top/gds.py -rd def_file=$(TOP_BUILD)/6_final.def -rd gds_file=$@ -rd top=zmc_top \
+	  -rd slice_lef=$(SLICE_ABSTRACT)/zmc_slice.lef -rd slice_gds=$(SLICE_GDS) -rd slice=zmc_slice \
+	  > $(TOP_LOGS)/gds.log 2>&1 || { tail -n 20 $(TOP_LOGS)/gds.log; rm -f $@; exit 1; }
+	tail -n 1 $(TOP_LOGS)/gds.log
+
+# Sign-off reads the final views under these names.
+$(TOP_BUILD)/flow/final.def: $(TOP_BUILD)/6_final.def
+$(TOP_BUILD)/flow/final.gds: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/flow/final.def
+$(TOP_BUILD)/flow/final.def $(TOP_BUILD)/flow/final.gds:
+	mkdir -p $(@D)
+	ln -sfn ../$(notdir $<) $@
+
+# The floorplan and scan targets, held against the placed database
+top-check: TOOL_THREADS = $(TOP_THREADS)
+top-check: export SLICE_ABSTRACT := $(SLICE_ABSTRACT)
+top-check: $(TOP_BUILD)/4_place.odb | $(TOP_LOGS)
+	$(call route_stage,flow/checks/top_floorplan_check.tcl,$(TOP_LOGS)/floorplan_check.log) > /dev/null \
+	  || { grep -E '^FAIL ' $(TOP_LOGS)/floorplan_check.log; tail -n 5 $(TOP_LOGS)/floorplan_check.log; exit 1; }
+	grep -c '^ok ' $(TOP_LOGS)/floorplan_check.log
+
+# Setup and hold across both levels, from the routed netlists and their
+# parasitics, in each mode at the slow and fast corners
+FLAT_TIMING_DIR := build/flat_timing
+
+flat-timing: $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(SLICE_BUILD)/6_final.v $(SLICE_BUILD)/6_final.spef
+	mkdir -p $(FLAT_TIMING_DIR)
+	FLAT_TIMING_DIR=$(FLAT_TIMING_DIR) TOP_FINAL=$(TOP_BUILD)/6_final SLICE_FINAL=$(SLICE_BUILD)/6_final \
+	  sta -no_splash -threads $(TOP_THREADS) -exit flow/checks/flat_timing.tcl > $(FLAT_TIMING_DIR)/flat_timing.log 2>&1 \
+	  || { tail -n 30 $(FLAT_TIMING_DIR)/flat_timing.log; exit 1; }
+	grep -E '^(ok|FAIL) ' $(FLAT_TIMING_DIR)/flat_timing.log
+
+# OpenROAD draws the pictures from the DEF, offscreen.
 $(TOP_BUILD)/place.png: $(TOP_BUILD)/4_place.odb flow/top/picture.tcl
-	SLICE_ABSTRACT=$(SLICE_ABSTRACT) QT_QPA_PLATFORM=offscreen PICTURE_STAGE=4_place PICTURE_FILE=$(abspath $@) \
-	  openroad -gui -exit flow/top/picture.tcl > $(TOP_LOGS)/picture.log 2>&1 \
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/6_final.odb flow/top/picture.tcl
+$(TOP_BUILD)/place.png $(TOP_BUILD)/final.png:
+	SLICE_ABSTRACT=$(SLICE_ABSTRACT) QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(basename $(notdir $<)) \
+	  PICTURE_FILE=$(abspath $@) openroad -gui -exit flow/top/picture.tcl > $(TOP_LOGS)/picture.log 2>&1 \
 	  || { tail -n 20 $(TOP_LOGS)/picture.log; exit 1; }
 	test -s $@

@@ -52,8 +52,8 @@ set tap_distance 20
 
 # Ports. Host and AXI sit on the west end of the spine, the flash back end on
 # its east end, the read path on the north edge above the middle channel, and
-# clocks, resets and scan on the south edge below it.
-set read_port_span 24.0
+# clocks, resets and scan on the south edge below it. Both groups keep within
+# the channel's width.
 set test_port_span 10.0
 
 # Scan: 16 core chains, each through spine flops and then the eight chains of
@@ -66,6 +66,40 @@ set scan_out_port scan_out
 
 # placement
 set place_density 0.55
+
+# Clock tree. The trunk carries clk_core from its port up the middle channel
+# to the spine centre in steps of at most trunk_step. Clock wires are priced
+# as M5, which carries the trunk.
+set clock_wire_layer M5
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_step 50.0
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_cluster_diameter 20
+set clock_skew_limit 25
+
+# The slice branch ends in one driver for each column's two clock pins on the
+# spine centre line. The trunk end or the branch is padded in steps of
+# delay_buffer until each pin leads the spine registers by the slice's own
+# insertion delay, within half a step.
+set slice_branch_buffer BUFx12_ASAP7_75t_L
+set delay_buffer BUFx4_ASAP7_75t_L
+set delay_buffers_most 16
+
+# repair margins
+set setup_margin 10
+set hold_margin 10
+
+# Routing. Signals run on M2 to M7 and reach the cells' pins on M1. M7 alone
+# crosses the slices, and M8 and M9 carry the power mesh.
+set signal_layers M2-M7
+set top_routing_layer M7
+set routing_adjustment 0.25
+
+# Fill in every Vt, so that each gap takes the implant of its neighbours
+set fill_cells [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+set physical_cells [concat $fill_cells $tap_master]
 
 # The slice's abstract, then its timing view at each corner. With a typical
 # view alone, that view serves both corners and the constraints give it the
@@ -90,6 +124,85 @@ proc read_slice_views {} {
 # M7, the only layer that crosses the slices.
 proc setup_top {} {
     source $::platform/setRC.tcl
-    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_routing_layers -signal $::signal_layers -clock M4-M7
     run_hook after_read
+}
+
+# Arrival of a clock edge at a pin, midway between early and late
+proc clock_arrival {pin clock scene} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late] || $early eq "---"} {
+        error "no arrival of $clock at [get_full_name $pin] in $scene"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+proc mean_arrival {pins clock scene} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [clock_arrival $pin $clock $scene]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+# The slice's insertion delay at a corner: midway between the earliest and
+# the latest register, as its timing view gives them for a rising edge of
+# the given slew at its clock pin
+proc insertion_delay {view pin slew} {
+    set file [open $view]
+    set text [read $file]
+    close $file
+    set start [string first "pin(\"$pin\")" $text]
+    if {$start < 0} {
+        error "$view has no pin $pin"
+    }
+    set times {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        set at [string first "timing_type : $kind;" $text $start]
+        if {$at < 0 || ![regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values]} {
+            error "$view has no $kind on $pin"
+        }
+        set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]+)"\)}]
+        if {![regexp $pattern $text -> index]} {
+            error "$view has no template $template"
+        }
+        set slews [split $index ,]
+        set delays [split $values ,]
+        set last [expr {[llength $slews] - 2}]
+        for {set i 0} {$i < $last && $slew > [lindex $slews $i+1]} {incr i} {}
+        lassign [lrange $slews $i $i+1] s0 s1
+        lassign [lrange $delays $i $i+1] d0 d1
+        lappend times [expr {$d0 + ($d1 - $d0) * ($slew - $s0) / ($s1 - $s0)}]
+    }
+    expr {([lindex $times 0] + [lindex $times 1]) / 2.0}
+}
+
+# Each slice clock pin against the spine registers' mean arrival, less the
+# slice's insertion delay at the same corner
+proc report_slice_clocks {file} {
+    set spine_registers {}
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+        if {[regexp {^(DFF|SDF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend spine_registers $pin
+        }
+    }
+    set slice_pins [get_pins [lmap cell [get_cells -filter "ref_name == $::slice_master" *] {format %s/clk_core [get_full_name $cell]}]]
+    set out [open $file a]
+    foreach scene {slow fast} {
+        set view $::slice_views/${::slice_master}_$scene.lib
+        if {![file exists $view]} {
+            set view $::slice_views/${::slice_master}_typical.lib
+        }
+        set slew [expr {[tcl::mathop::+ {*}[lmap pin $slice_pins {get_property $pin slew_max}]] / [llength $slice_pins]}]
+        set delay [insertion_delay $view clk_core $slew]
+        set mean [mean_arrival $spine_registers clk_core $scene]
+        puts $out [format "%s: spine registers' mean arrival %.1f ps, slice insertion delay %.1f ps at %.1f ps slew, pin target %.1f ps" \
+                       $scene $mean $delay $slew [expr {$mean - $delay}]]
+        foreach pin [lsort -dictionary -index 0 [lmap pin $slice_pins {list [get_full_name $pin] $pin}]] {
+            lassign $pin name pin
+            set arrival [clock_arrival $pin clk_core $scene]
+            puts $out [format "  %-18s %6.1f ps, %+5.1f ps from the target" $name $arrival [expr {$arrival - ($mean - $delay)}]]
+        }
+    }
+    close $out
 }

@@ -125,7 +125,7 @@ proc ports_matching {args} {
 set_io_pin_constraint -pin_names [ports_matching host_* axil_*] -region left:$spine_y0-$spine_y1
 set_io_pin_constraint -pin_names [ports_matching fbe_*] -region right:$spine_y0-$spine_y1
 set_io_pin_constraint -pin_names [ports_matching rdp_*] \
-    -region top:[expr {$middle_x - $read_port_span / 2.0}]-[expr {$middle_x + $read_port_span / 2.0}]
+    -region top:[expr {$middle_x - $channel_width / 2.0}]-[expr {$middle_x + $channel_width / 2.0}]
 set_io_pin_constraint -pin_names [ports_matching clk_axil rst_* scan_*] \
     -region bottom:[expr {$middle_x - $test_port_span / 2.0}]-[expr {$middle_x + $test_port_span / 2.0}]
 foreach bus {host_cmd_data host_resp_data rdp_lkp_data rdp_res_data fbe_cpl_data fbe_fill_data

@@ -68,6 +68,39 @@ proc snake_order {flops} {
     lmap entry [lsort -index 0 -integer [lsort -index 1 -real $keyed]] {lindex $entry 2}
 }
 
+# The clock gate that drives a flop's clock pin, or the clock port
+proc clock_group {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    return [clock_source $inst]
+}
+
+# Flops that share a clock gate follow each other, so that consecutive links
+# of a chain mostly share a leaf of the clock tree and need no hold buffer in
+# shift. The groups are walked in the snake order of their centres, and each
+# group in its own snake order.
+proc chain_order {flops} {
+    set groups {}
+    foreach entry $flops {
+        dict lappend groups [clock_group [lindex $entry 0]] $entry
+    }
+    set centres {}
+    dict for {group members} $groups {
+        set x [expr {[tcl::mathop::+ {*}[lmap entry $members {lindex $entry 1}]] / [llength $members]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap entry $members {lindex $entry 2}]] / [llength $members]}]
+        lappend centres [list $group $x $y]
+    }
+    set order {}
+    foreach group [snake_order $centres] {
+        lappend order {*}[snake_order [dict get $groups $group]]
+    }
+    return $order
+}
+
 proc output_net {inst} {
     set iterm [$inst findITerm QN]
     set net [$iterm getNet]
@@ -100,18 +133,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Core chains 0 to 7 run through the spine flops of the north half and then
-# into slice 0; chains 8 to 15 through the south half and into slice 4. Each
-# half is cut into strips of equal count from west to east.
-set slice_bottoms {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $slice_master} {
-        lappend slice_bottoms [expr {[[$inst getBBox] yMin] / double($dbu)}]
-    }
-}
-set spine_middle [expr {([tcl::mathfunc::max {*}$slice_bottoms] - $spine_height / 2.0)}]
-set halves [list [lmap entry $core_flops {if {[lindex $entry 2] < $spine_middle} continue; set entry}] \
-                 [lmap entry $core_flops {if {[lindex $entry 2] >= $spine_middle} continue; set entry}]]
+# Core chains 0 to 7 run through the northern half of the spine flops and
+# then into slice 0; chains 8 to 15 through the southern half and into slice
+# 4. The halves are of equal count, and each is cut into strips of equal
+# count from west to east, so all sixteen chains are within a flop of each
+# other.
+set core_flops [lsort -real -decreasing -index 2 $core_flops]
+set north_count [expr {[llength $core_flops] / 2}]
+set halves [list [lrange $core_flops 0 [expr {$north_count - 1}]] [lrange $core_flops $north_count end]]
 set chain_file [open $build_dir/reports/scan_chains.txt w]
 foreach half $halves first_chain [list 0 $slice_chains] {
     set half [lsort -real -index 1 $half]
@@ -119,7 +148,7 @@ foreach half $halves first_chain [list 0 $slice_chains] {
     for {set strip 0} {$strip < $slice_chains} {incr strip} {
         set chain [expr {$first_chain + $strip}]
         set flops [lrange $half [expr {$strip * $count / $slice_chains}] [expr {($strip + 1) * $count / $slice_chains - 1}]]
-        set order [snake_order $flops]
+        set order [chain_order $flops]
 
         # The scan input's net reaches the first slice of the row; the spine
         # flops go in between.
