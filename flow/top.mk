@@ -18,6 +18,8 @@ TOP_SHARED := flow/common.tcl flow/top/config.tcl constraints/zmc_top_func.sdc $
 # what the rest of the build takes from the top's layout
 PLACED_DEF_zmc_top := $(TOP_BUILD)/4_place.def
 FINAL_zmc_top      := $(TOP_BUILD)/flow/final.def $(TOP_BUILD)/flow/final.gds
+LAST_NETLIST_zmc_top := $(TOP_BUILD)/6_final.v
+EQUIV_SCAN_zmc_top   := 1
 FLOW_CI_STEPS      += top-check top-route
 SIGNOFF_SCRIPTS    += flat-timing
 
