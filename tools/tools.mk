@@ -104,3 +104,21 @@ simulate_random_start = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) --threads
 comma := ,
 empty :=
 space := $(empty) $(empty)
+
+# Every bench run in the simulator. The macro models start from random
+# two-state contents, as at the gate-level starts; flops stay four-state.
+BENCH_SIM_FLAGS := --threads 1 --build-threads 4 --two-state=random:1 --two-state-module fakeram_256x128 \
+	--two-state-module fakeregfile_128x64 --two-state-module fakeram7_64x28
+
+.PHONY: bench-sim
+bench-sim:
+	@mkdir -p $(BENCH_DIR)/sim; failed=0; \
+	for run in $(BENCH_RUNS); do \
+		log=$(BENCH_DIR)/sim/$$(echo $$run | tr '=,' '_-').log; \
+		$(SIM_TOOL) sim -f tb/zmc_bench.f --top zmc_tb $(BENCH_SIM_FLAGS) $$(echo "+$$run" | sed 's/,/ +/g') \
+			+period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+		last=$$(grep -v '^ *Time:\|^$(SIM_TOOL)' $$log | tail -n 1); \
+		if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|^ERROR' $$log; then echo "$$run: pass"; \
+		elif $(BENCH_PENDING); then echo "$$run: FAIL, listed miss ($$log)"; \
+		else echo "$$run: FAIL ($$log)"; failed=1; fi; \
+	done; exit $$failed
