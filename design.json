@@ -71,7 +71,9 @@
       "+test=config",
       "+test=backpressure",
       "+test=cases",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/specification.rst",
