@@ -3,7 +3,8 @@
 // what they do not use; a pushed page keeps its credit until flush_ack. A page
 // stays in the queue, and answers lookups with retry, until it is acknowledged.
 // The flush engine runs while the dirty-line count is above FLUSH_HIGH and
-// stops once it is down to FLUSH_LOW.
+// stops once it is down to FLUSH_LOW, counting its own operations still in
+// the pipeline as done.
 module zmc_flush_queue (
     input  wire         clk_core,
     input  wire         clk,
@@ -13,6 +14,7 @@ module zmc_flush_queue (
     input  wire [8:0]   cfg_flush_high,
     input  wire [8:0]   cfg_flush_low,
     input  wire [8:0]   dirty_count,
+    input  wire         s1_engine,
     output reg          flush_active,
 
     input  wire [1:0]   iss_credits,
@@ -60,16 +62,47 @@ module zmc_flush_queue (
         end
     end
 
-    wire above_high = dirty_count > flush_high;
-    wire at_low = dirty_count <= flush_low;
-    wire flush_change = flush_active ? (at_low & !above_high) : above_high;
+    // flush-engine operations in S1 to S3
+    reg s2_engine;
+    reg s3_engine;
 
     always @(posedge clk) begin
-        if (!reset_n)
-            flush_active <= 1'b0;
-        else if (flush_change)
-            flush_active <= !flush_active;
+        if (!reset_n) begin
+            s2_engine <= 1'b0;
+            s3_engine <= 1'b0;
+        end else begin
+            s2_engine <= s1_engine;
+            s3_engine <= s2_engine;
+        end
     end
+
+    wire [1:0] engine_pending = {1'b0, s1_engine} + {1'b0, s2_engine} + {1'b0, s3_engine};
+
+    // The dirty count takes an operation only after its S3, so the engine
+    // decides on the count less its own operations in S1 to S3 to avoid
+    // issuing up to two flushes past FLUSH_LOW. The run still ends on the bare
+    // count, because an operation may find its line no longer flushable.
+    wire [9:0] pending_high = {1'b0, flush_high} + {8'd0, engine_pending};
+    wire [9:0] pending_low = {1'b0, flush_low} + {8'd0, engine_pending};
+    wire       above_high = {1'b0, dirty_count} > pending_high;
+    wire       above_low = {1'b0, dirty_count} > pending_low;
+    wire       at_low = dirty_count <= flush_low;
+
+    reg  flush_running;
+    wire running_next = flush_running ? !(at_low & !above_high) : above_high;
+    wire active_next = running_next & (above_low | above_high);
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            flush_running <= 1'b0;
+            flush_active <= 1'b0;
+        end else begin
+            flush_running <= running_next;
+            flush_active <= active_next;
+        end
+    end
+
+    wire flush_change = (running_next != flush_running) | (active_next != flush_active);
 
     // credits
     always @(posedge clk) begin

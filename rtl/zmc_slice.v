@@ -52,6 +52,8 @@ module zmc_slice #(
     output wire         busy
 );
 
+    localparam KIND_FLUSH = 4;
+
     // scan chains are stitched by the flow
     assign scan_out = 8'd0;
 
@@ -305,6 +307,7 @@ module zmc_slice #(
         .cfg_flush_high   (cfg_flush_high),
         .cfg_flush_low    (cfg_flush_low),
         .dirty_count      (dirty_count),
+        .s1_engine        (s1_valid & s1_kind[KIND_FLUSH]),
         .flush_active     (flush_active),
         .iss_credits      (iss_credits),
         .s1_credit_return (s1_credit_return),
