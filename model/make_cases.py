@@ -95,7 +95,7 @@ class Case:
     def _transfer(self, kind, source, payload, idle, overlap, flagged=False):
         idle = self._idle(source, idle)
         if idle >= SETTLE:
-            self.model.settle()
+            self._settle()
         elif not (source == self.source or self.quiet or overlap):
             raise CaseError(f"{self.name}: {kind} after {self.source} needs {SETTLE} idle cycles")
         elif self.model.engine_pending():
@@ -151,7 +151,7 @@ class Case:
         source = ("fbe_fill", zone_slice(zone))
         idle = self._idle(source, idle)
         if idle >= SETTLE:
-            self.model.settle()
+            self._settle()
         self._require_flush(zone)
         self._transfer("fbe_fill", source, data, idle, False, flagged=True)
         self.model.fill(move_page_generations(data, self.bases[zone]))
@@ -180,8 +180,26 @@ class Case:
 
     # Waits and resets
 
+    def _check_engine_choice(self):
+        # The flush engine's choice of line is free, so a case never offers it two.
+        for slice_index, block in enumerate(self.model.slices):
+            count = len(block.engine_candidates())
+            if count > 1:
+                raise CaseError(f"{self.name}: the flush engine of slice {slice_index} "
+                                f"would choose among {count} lines")
+
+    def _settle(self):
+        # So is the time it takes, so a wait line holds the next transfer until its pages are out.
+        self._check_engine_choice()
+        engine = self.model.engine_pending()
+        self.model.settle()
+        if engine:
+            self.wait()
+        return bool(engine)
+
     def wait(self):
         # The payload gives the number of expected lines of each kind up to this point.
+        self._check_engine_choice()
         for slice_index in self.model.engine_pending():
             while self.model.idle(slice_index):
                 pass
@@ -195,8 +213,7 @@ class Case:
         self.flushes_waited = counts["fbe_flush"]
 
     def _reset(self, kind, action):
-        if self.stimulus:
-            self.model.settle()
+        if self.stimulus and not self._settle():
             self.wait()
         self._line(kind, SETTLE if self.stimulus else 0)
         action()
@@ -222,8 +239,8 @@ class Case:
         return word
 
     def lines(self):
-        self.model.settle()
-        self.wait()
+        if not self._settle():
+            self.wait()
         stimulus = [kind << KIND_LOW | idle << IDLE_LOW | (GENERATION_FLAG if flagged else 0)
                     | payload for kind, idle, payload, flagged in self.stimulus]
         expected = []
@@ -564,7 +581,7 @@ def generation_wrap(case):
     case.append(zone)
     case.lookup(zone, 0)
 
-    # The late fill matches the header bits only and must not map block 0
+    # The late fill passes the header check only, so it maps nothing and is not counted
     case.fill(zone, 0, stored, generation=stored_generation)
     case.complete(zone, 0, address=physical(zone, 0, bank=7) + 0x100)
     case.lookup(zone, 0)
@@ -674,26 +691,32 @@ def both_resets(case):
 
 
 def flush_engine(case):
-    zones = [zone_from(0, set_index) for set_index in range(6)]
+    zones = [zone_from(0, set_index) for set_index in range(5)]
 
-    # Dirty lines in sets 1 to 3, a pinned dirty line in set 4
-    for set_index in (1, 2, 3):
-        case.append(zones[set_index])
-        case.complete(zones[set_index], 0)
-    case.append(zones[4], blocks=2)
-    case.complete(zones[4], 1)
+    # One dirty line in set 1, pinned dirty lines in sets 2 and 3
+    case.append(zones[1])
+    case.complete(zones[1], 0)
+    for set_index in (2, 3):
+        case.append(zones[set_index], blocks=2)
+        case.complete(zones[set_index], 1)
 
-    # Lowered on an idle dirty slice: flush down to FLUSH_LOW, lowest set first
-    case.axi_write("FLUSH_LOW", 2)
+    # Lowered on an idle slice. The engine stays on above FLUSH_LOW, so the line unpinned
+    # next goes too.
+    case.axi_write("FLUSH_LOW", 1)
     case.axi_write("FLUSH_HIGH", 2)
-    case.append(zones[5])
-    case.complete(zones[5], 0)
-    case.complete(zones[4], 0, idle=SETTLE)
+    case.wait()
+    case.complete(zones[2], 0, idle=SETTLE)
+    case.wait()
 
-    # Nothing moves while FLUSH_LOW is not below FLUSH_HIGH
-    case.axi_write("FLUSH_HIGH", 1)
-    case.axi_write("FLUSH_LOW", 0)
-    case.lookup(zones[5], 0)
+    # Off at FLUSH_LOW, a line unpinned at FLUSH_HIGH or below stays dirty
+    case.complete(zones[3], 0)
+    case.lookup(zones[3], 0)
+
+    # FLUSH_LOW above FLUSH_HIGH flushes down to FLUSH_HIGH
+    case.axi_write("FLUSH_LOW", 3)
+    case.axi_write("FLUSH_HIGH", 0)
+    case.wait()
+    case.lookup(zones[3], 1)
     case.axi_write("FLUSH_HIGH", 192)
     case.axi_write("FLUSH_LOW", 128)
 

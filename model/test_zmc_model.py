@@ -6,7 +6,7 @@ import unittest
 import zmc_model as zmc
 from make_cases import (
     CASES, EXPECT_KIND, GENERATION_FLAG, KIND_LOW, SET_ZONES, STIMULUS_KIND, Case, CaseError,
-    build, fill_order_errors, physical,
+    build, fill_order_errors, physical, waited_count,
 )
 
 
@@ -71,7 +71,7 @@ class TraceTest(unittest.TestCase):
         self.assertEqual(status(fourth), zmc.OK)
         self.assertEqual(block.counters["CMD_RETRY"], 2)
 
-    def test_wrapped_generation_fill_is_dropped(self):
+    def test_wrapped_generation_fill_changes_nothing(self):
         block = new_block()
         zone = 21
         stored = zmc.pack_page(zone, 0, 1, {0: (0x500, 1)})
@@ -81,12 +81,122 @@ class TraceTest(unittest.TestCase):
             block.host_command(zmc.pack_command(zmc.RESET, 2, zone, 1))
         block.host_command(zmc.pack_command(zmc.APPEND, 3, zone, 1))
         block.fill(stored)
-        self.assertEqual(block.counters["FILL_DROPPED"], 1)
+        self.assertEqual(block.counters["FILL_DROPPED"], 0)
         block.completion(zmc.pack_completion(zone, 0, 0x700))
         result = block.lookup(zmc.pack_lookup(4, zone, 0))
         self.assertEqual(zmc.field(result, 19, 4), 1)
         self.assertEqual(zmc.field(result, 52, 35), 0x700)
         self.assertEqual(block.counters["EXTENT_CONFLICT"], 0)
+
+
+class FillTest(unittest.TestCase):
+    """Fills on set 0 of one slice, whose zones are slots 0, 64, 128 and 192."""
+
+    def setUp(self):
+        self.block = zmc.Slice()
+        self.block.reset()
+
+    def fill(self, slot, page, extents, generation=None):
+        zone = self.block.zones[slot]
+        if generation is None:
+            generation = zone.generation
+        before = len(self.block.events)
+        self.block.fill(zmc.pack_page(zmc.slice_zone_field(slot), page, generation, extents))
+        return self.block.events[before:].count("evt_fill_dropped")
+
+    def written(self, slot, blocks):
+        self.block.command(zmc.APPEND, 0, slot, blocks, 0)
+        for offset in range(blocks):
+            self.block.completion(slot, offset, 0x1000 * slot + offset)
+
+    def line(self, slot, page):
+        way = self.block._find(slot & 63, slot >> 6, page)
+        return None if way is None else self.block.lines[slot & 63][way]
+
+    def test_drop_counts(self):
+        self.written(0, 1)
+        self.block.reset()
+        current = self.block.zones[0].generation
+        self.assertEqual(self.fill(0, 0, {0: (0x5000, current)}, generation=current + 1), 1)
+        self.assertEqual(self.fill(0, 0, {}), 0)
+        self.assertEqual(self.fill(0, 0, {0: (0x5000, current - 1), 1: (0x6000, current + 16)}), 0)
+        self.assertIsNone(self.line(0, 0))
+        self.assertEqual(self.fill(0, 0, {0: (0x5000, current)}), 0)
+        self.assertEqual(self.line(0, 0).mask, 1)
+
+    def test_no_unpinned_way(self):
+        for slot in (0, 64, 128, 192):
+            self.block.command(zmc.APPEND, 0, slot, 2, 0)
+            self.block.completion(slot, 1, 0x1000 * slot + 1)
+        self.assertEqual(self.fill(0, 3, {0: (0x5000, self.block.zones[0].generation)}), 1)
+        self.assertEqual(self.fill(0, 3, {}), 0)
+
+    def test_dirty_flag_is_kept(self):
+        self.written(0, 64)
+        generation = self.block.zones[0].generation
+        self.assertTrue(self.line(0, 0).dirty)
+        self.assertEqual(self.fill(0, 0, {1: (0x7000, generation)}), 0)
+        self.assertEqual((self.line(0, 0).mask, self.line(0, 0).dirty), (3, True))
+        self.assertEqual(self.fill(0, 1, {1: (0x7000, generation)}), 0)
+        self.assertEqual((self.line(0, 1).mask, self.line(0, 1).dirty), (2, False))
+
+    def test_recency_changes_only_on_a_gain(self):
+        # Four clean lines, oldest first, then a fill that brings only what the oldest holds
+        self.block.configure(65536, 0, 0)
+        for slot in (0, 64, 128, 192):
+            self.written(slot, 1)
+            while self.block.idle():
+                pass
+        self.assertEqual(self.block.dirty_count(), 0)
+        self.assertEqual(self.fill(0, 0, {0: (0x0, self.block.zones[0].generation)}), 0)
+
+        # A completion on a new page of another zone evicts the least recent clean line
+        for _ in range(4):
+            self.block.command(zmc.APPEND, 0, 64, 64, 0)
+        self.block.completion(64, 256, 0x9000)
+        self.assertIsNone(self.line(0, 0))
+        self.assertIsNotNone(self.line(128, 0))
+
+        # A fill that adds an extent makes the line the most recent
+        generation = self.block.zones[128].generation
+        self.assertEqual(self.fill(128, 0, {1: (0xA000, generation)}), 0)
+        self.block.completion(64, 257, 0x9001)
+        self.block.command(zmc.APPEND, 0, 0, 1, 0)
+        self.block.completion(0, 1, 0xB001)
+        self.assertIsNone(self.line(192, 0))
+        self.assertIsNotNone(self.line(128, 0))
+
+
+class FlushEngineTest(unittest.TestCase):
+
+    def dirty_lines(self, count):
+        block = zmc.Slice()
+        block.reset()
+        for slot in range(1, count + 1):
+            block.command(zmc.APPEND, 0, slot, 1, 0)
+            block.completion(slot, 0, slot << 12)
+        return block
+
+    def run_engine(self, block, high, low):
+        block.configure(65536, high, low)
+        flushed = 0
+        while block.idle():
+            flushed += 1
+            block.acknowledge()
+        return flushed
+
+    def test_hysteresis(self):
+        block = self.dirty_lines(3)
+        self.assertEqual(self.run_engine(block, 3, 0), 0)
+        self.assertEqual(self.run_engine(block, 2, 0), 3)
+        self.assertEqual(block.dirty_count(), 0)
+
+    def test_low_at_or_above_high(self):
+        block = self.dirty_lines(3)
+        self.assertEqual(self.run_engine(block, 1, 3), 2)
+        self.assertEqual(self.run_engine(block, 0, 0), 1)
+        block = self.dirty_lines(3)
+        self.assertEqual(self.run_engine(block, 2, 2), 1)
 
 
 class RegisterTest(unittest.TestCase):
@@ -218,10 +328,15 @@ class RandomTrafficTest(unittest.TestCase):
 
 
 class UncheckedCase(Case):
-    """A case without the flush-before-fill guard, to build bad files."""
+    """A case without the flush-before-fill guard or the wait after the flush engine, to build
+    bad files."""
 
     def _require_flush(self, zone):
         pass
+
+    def _settle(self):
+        self.model.settle()
+        return False
 
 
 class CaseGuardTest(unittest.TestCase):
@@ -262,6 +377,30 @@ class CaseGuardTest(unittest.TestCase):
         errors = fill_order_errors(*case.lines())
         self.assertEqual([error.split(":")[0] for error in errors],
                          ["stimulus word 3", "stimulus word 7", "stimulus word 10"])
+
+
+    def test_engine_choice_is_refused(self):
+        case = Case("engine_choice")
+        for zone in (9, 18):
+            case.append(zone)
+            case.complete(zone, 0)
+        case.axi_write("FLUSH_LOW", 0)
+        case.axi_write("FLUSH_HIGH", 0)
+        with self.assertRaises(CaseError):
+            case.lookup(9, 0)
+
+    def test_engine_flush_is_waited_for(self):
+        case = Case("engine_wait")
+        case.axi_write("FLUSH_LOW", 0)
+        case.axi_write("FLUSH_HIGH", 0)
+        case.append(9)
+        case.complete(9, 0)
+        case.lookup(9, 0)
+        stimulus, _ = case.lines()
+        kinds = [word >> KIND_LOW for word in stimulus]
+        self.assertEqual(kinds[-3:], [STIMULUS_KIND["wait"], STIMULUS_KIND["rdp_lkp"],
+                                      STIMULUS_KIND["wait"]])
+        self.assertEqual(waited_count(stimulus[-3], "fbe_flush"), 1)
 
 
 class GeneratedCaseTest(unittest.TestCase):

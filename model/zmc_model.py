@@ -376,21 +376,29 @@ class Slice:
     # Flush engine
 
     def _update_engine(self):
+        # The engine runs above FLUSH_HIGH whatever FLUSH_LOW is, so with FLUSH_LOW at or above
+        # FLUSH_HIGH it stops at FLUSH_HIGH.
         count = self.dirty_count()
-        if count <= self.flush_low:
-            self.engine_active = False
-        elif count > self.flush_high:
+        if count > self.flush_high:
             self.engine_active = True
+        elif count <= self.flush_low:
+            self.engine_active = False
 
-    def engine_candidate(self):
+    def engine_candidates(self):
         if not self.engine_active:
-            return None
+            return []
+        candidates = []
         for set_index in range(SETS):
             for way in self.recency[set_index]:
                 line = self.lines[set_index][way]
                 if line.valid and line.dirty and not self.pinned(set_index, line):
-                    return set_index, way
-        return None
+                    candidates.append((set_index, way))
+        return candidates
+
+    def engine_candidate(self):
+        # The block may take any candidate. The model takes the lowest set, then its LRU way.
+        candidates = self.engine_candidates()
+        return candidates[0] if candidates else None
 
     def idle(self):
         """One idle issue slot. Returns True when the flush engine used it."""
@@ -535,11 +543,19 @@ class Slice:
         page = field(word, 267, 10)
         zone = self.zones[slot]
         offered = unpack_page(word)
-        usable = {index: extent for index, extent in offered["extents"].items()
-                  if extent[1] == zone.generation}
-        if offered["generation"] != zone.generation & 15 or not usable:
+
+        # Header check, counted
+        if offered["generation"] != zone.generation & 15:
             self.events.append("evt_fill_dropped")
             return
+
+        # Full generation check, not counted
+        usable = {index: extent for index, extent in offered["extents"].items()
+                  if extent[1] == zone.generation}
+        if not usable:
+            return
+
+        # Merge or install. A held line keeps its dirty flag and is touched only when it gains.
         set_index = slot & 63
         owner = slot >> 6
         way = self._find(set_index, owner, page)
@@ -550,11 +566,12 @@ class Slice:
                 return
             self._install(set_index, way, owner, page)
         line = self.lines[set_index][way]
-        for index, (base, generation) in usable.items():
-            if not line.mask >> index & 1:
-                line.bases[index] = base
-                line.generations[index] = generation
-                line.mask |= 1 << index
+        taken = [index for index in usable if not line.mask >> index & 1]
+        if not taken:
+            return
+        for index in taken:
+            line.bases[index], line.generations[index] = usable[index]
+            line.mask |= 1 << index
         self._touch(set_index, way)
         self._update_engine()
 

@@ -14,7 +14,7 @@ $(BENCH_BIN): tb/zmc_bench.f $(BENCH_SOURCES)
 
 # A run passes when the bench's last line is BENCH PASS and nothing failed
 # before it. A failing run listed in signoff/pending is reported, not hidden.
-BENCH_PENDING = grep -q "^zmc_top:bench:$$run[[:space:]]" signoff/pending
+BENCH_PENDING = grep -q "^zmc_top:bench:run/$$run[[:space:]]" signoff/pending
 .PHONY: bench
 bench: $(BENCH_BIN)
 	@failed=0; \
