@@ -150,3 +150,11 @@ signoff-%: $$(FINAL_$$*) FORCE
 	signoff run signoff/$*.toml --out $(BUILD)/signoff/$* -j $(SIGNOFF_CORES)
 
 FORCE:
+
+# Layout pictures for the documents, made from the routed databases
+.PHONY: figures
+figures: doc/figures/zmc_top_final.png doc/figures/zmc_slice_final.png
+doc/figures/zmc_top_final.png: $(BUILD)/zmc_top/final.png
+	convert $< -resize 900x $@
+doc/figures/zmc_slice_final.png: $(BUILD)/zmc_slice/final.png
+	convert $< -resize 600x $@

@@ -5,7 +5,8 @@ The plan was reviewed before design work by working concrete cases through
 it against the requirements alone. Findings R1 to R12 come from that review
 and S1 to S5 from a second one. Each row gives the failing case, its
 severity, the change made, and the run or check that covers it. Bench runs
-are named by their plusargs.
+are named by their plusargs, directed cases by their names in
+``tests/cases/``, and layout and check runs by their records in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -24,9 +25,10 @@ are named by their plusargs.
      - high
      - Every gate is forced open in reset and during the sweep. A
        configuration write raises ``cfg_update``, which opens the root gate.
-     - ``test=resets`` (idle and dirty slices, append in the first ready
-       cycle), ``test=config`` (``FLUSH_HIGH`` lowered on an idle dirty
-       slice), four-state run
+     - ``test=resets`` (slices idle with dirty lines, core reset, an append in
+       the first ready cycle), ``test=config`` (``FLUSH_HIGH`` lowered on an
+       idle dirty slice), cases ``core_reset`` and ``flush_engine``,
+       ``runs/four_state_1.rst``
    * - R2
      - Zone words, windows and tags live in macros that reset does not touch,
        so after power-up, a core reset or scan the first append read a random
@@ -35,8 +37,11 @@ are named by their plusargs.
      - A 256-cycle sweep after every core reset with every ready low, which
        advances each generation. No completion from before a core reset.
        Test is followed by reset.
-     - Every run at gate level from random and all-ones starts,
-       ``test=resets`` (core reset in mid-traffic)
+     - ``test=resets`` (core reset in mid-traffic, scan shift then both
+       resets), cases ``core_reset`` and ``both_resets``,
+       ``runs/four_state_1.rst`` (sweep from unknown macro words, then an
+       append and lookups), ``runs/scan_shift_1.rst``. Not yet covered: every
+       bench run at gate level from random and all-ones starts
    * - R3
      - The flush queue was checked for one free entry at issue but filled in
        S2, so two operations two cycles apart both took the last entry, and a
@@ -45,16 +50,18 @@ are named by their plusargs.
      - high
      - Credits taken at issue, two for a completion and one for a fill or
        flush-engine operation.
-     - ``test=backpressure`` (flush port stalled with the queue nearly full
-       while completions evict and finish pages), pipeline model
+     - ``test=backpressure`` (flush port stopped while a completion evicts and
+       finishes a page in one operation and the next finishing completion
+       waits for a credit). Not yet covered: pipeline model
    * - R4
      - Two operations three cycles apart read and wrote the zone-state file
        on the same edge, outside the bypass, and two appends to one zone got
        the same LBA.
      - high
      - Issue only on even cycles counted from the end of the sweep.
-     - ``test=cases`` (appends to one zone three cycles apart), assertion on
-       the issue phase, pipeline model
+     - ``test=backpressure`` (appends to one zone three cycles apart and at
+       other spacings). Not yet covered: assertion on the issue phase,
+       pipeline model
    * - R5
      - An append held at the head of a slice's queue for want of window or
        reservation stopped the host port for all eight slices, and its
@@ -62,8 +69,9 @@ are named by their plusargs.
      - high
      - No command is held. It is answered with status 6 and the front end
        retries.
-     - ``test=refusals`` (a zone at its window limit while the same slice
-       takes back-to-back completions, rates measured)
+     - ``test=backpressure`` (a zone at its window limit retried while the
+       other slices take commands and its own slice takes back-to-back
+       completions, rates checked), ``test=refusals`` (window full)
    * - R6
      - Fills take issue slots, so with misses filled a slice takes fewer than
        one command, completion or lookup every two cycles.
@@ -78,7 +86,9 @@ are named by their plusargs.
      - Lookup results and flushes merge along each row, append responses
        cross as 45 bits to the west port, and the spine is 70 um for a cut of
        about 1,100 wires.
-     - Top global-route congestion, the cut counted on the placed top
+     - ``runs/top_place_2.rst`` (cut by source), ``runs/top_route_1.rst`` and
+       ``runs/top_route_2.rst`` (cut counted on the placed top, track shares
+       and congestion on the global routes)
    * - R8
      - The slice core reached 62% only with no halos, and two 256x128 macros
        with pins on one side edge cannot stand side by side with both pin
@@ -86,8 +96,10 @@ are named by their plusargs.
      - high
      - Core sized with halos and pin-access gaps of at least 3 um, first
        outline 150 x 120 um.
-     - Slice utilization check on the routed database, floorplan check of
-       macro orientation and gaps
+     - ``runs/slice_place_1.rst`` (floorplan check failing on a macro moved
+       into its pin-access gap and on utilization), ``runs/slice_place_4.rst``
+       (floorplan check of the final core), ``runs/slice_route_2.rst``
+       (utilization of the routed database without fill)
    * - R9
      - A trunk balanced to the slices' clock pins clocked the spine registers
        about 125 ps before the slice registers at FF, so each spine-to-slice
@@ -95,7 +107,9 @@ are named by their plusargs.
      - medium
      - The trunk is balanced to the slices' registers, driving each slice's
        pin early by its insertion delay at each corner.
-     - Flat hold at FF across the hierarchy, the top's hold-buffer count
+     - ``runs/top_flat_1.rst`` (flat hold at FF across the hierarchy),
+       ``runs/top_cts_2.rst`` and ``runs/top_route_2.rst`` (the top's hold
+       buffers, none from the spine into a slice input)
    * - R10
      - The root gate's enable, formed from the input valids after 450 ps
        outside, had 80 to 145 ps for about 100 ps of logic, and a miss lost
@@ -103,8 +117,11 @@ are named by their plusargs.
      - medium
      - Boundary registers sit above the root gate behind their own leaf
        gates, and the root enable comes from flops.
-     - Gating slack of the slice at SS before and after the kit update,
-       ``test=workload`` (first transfer after its idle phase)
+     - ``runs/slice_cts_1.rst`` and ``runs/slice_route_2.rst`` (gating slack
+       at SS before the kit update), ``test=backpressure`` (pairs of
+       transfers taken back to back after an idle spell), ``test=workload``
+       (traffic after the idle phase). Not yet covered: gating slack after
+       the kit update
    * - R11
      - A back end that merged a new-generation flush into an old stored page
        served a fill mixing both, and 16 resets of an empty zone wrapped the
@@ -113,8 +130,11 @@ are named by their plusargs.
      - The back end replaces a page of another generation. The generation
        advances only when a zone with data is reset. The fill turnaround is
        bounded.
-     - Protocol model, ``test=cases`` (write, flush, reset, rewrite and a
-       late fill with a stale header)
+     - ``test=lookups`` (sixteen rounds of one zone and a late fill of the
+       first), ``test=errors`` (a reset of an empty zone keeps the
+       generation, one of a written zone advances it), cases
+       ``fill_stale_header`` and ``generation_wrap``. Not yet covered:
+       protocol model
    * - R12
      - An AXI reset alone put the zone geometry back to its defaults under
        live traffic, so an append ran past the programmed capacity and got
@@ -123,8 +143,9 @@ are named by their plusargs.
      - Configuration resets only while both domains are in reset, and the AXI
        address channels are closed while the core domain is in reset or
        sweeping.
-     - ``test=resets`` (AXI reset alone in mid-traffic, core reset with AXI
-       accesses in flight, an access in the first cycle after each reset)
+     - ``test=resets`` (AXI reset alone in mid-traffic, core reset alone with
+       an AXI read waiting, an access in the first cycle after each reset),
+       cases ``axi_reset`` and ``core_reset``
    * - S1
      - After 16 resets of a zone with data, a 4-bit generation matched a page
        that the back end had stored long before. A new partial flush merged
@@ -135,9 +156,11 @@ are named by their plusargs.
        extent is taken, and the back end merges, only on a full match. The
        header keeps bits [3:0], and a fill whose header differs is dropped
        and counted.
-     - Protocol model with the full-generation switch, ``test=cases``
-       (generation wrap), ``test=lookups`` (fill extents of another full
-       generation refused), ``test=errors`` (header mismatch counted)
+     - Cases ``generation_wrap``, ``fill_stale_header`` and ``fill_merge``
+       (a fill extent of another full generation refused), ``test=lookups``
+       (sixteen rounds, a late fill of the first, a stale header dropped and
+       counted). Not yet covered: protocol model with the full-generation
+       switch
    * - S2
      - The back end moved a failed block to another location and reported
        that address. The slice kept the group's first base, so lookups of the
@@ -146,9 +169,9 @@ are named by their plusargs.
      - Every completion in a 64-block group must report base plus offset,
        and the back end hides relocation. A disagreeing completion is still
        counted and the base kept.
-     - ``test=errors`` (disagreeing completion counted, base kept, block
-       persisted), the bench's back-end model keeps the rule in every other
-       run
+     - ``test=completions`` (a conflicting base while the page is pinned,
+       counted and the base kept). The bench's back end reports base plus
+       offset in every other run
    * - S3
      - Three zones of a set kept taking page reservations as they were freed,
        and the fourth was refused on every retry, without bound.
@@ -156,9 +179,11 @@ are named by their plusargs.
      - Each set records one refused zone. While it is recorded, the other
        zones get no new page. The record clears when that zone is admitted,
        reset or finished.
-     - ``test=refusals`` (the starving pattern, the recorded zone admitted
-       within a bounded number of retries), ``test=cases`` (reservation
-       starving), protocol model with the record switch, pipeline model
+     - ``test=refusals`` (the record set, refused and cleared by finish and by
+       reset, the starving pattern in every slice), case
+       ``reservation_starve``, ``test=random`` (sets with all four zones
+       busy). Not yet covered: protocol model with the record switch,
+       pipeline model
    * - S4
      - A page left the flush queue when sent, while still short of the flash
        back end. A lookup then missed, and the fill fetched for it lacked the
@@ -166,14 +191,16 @@ are named by their plusargs.
      - high
      - The page stays in the queue, marked sent, until ``flush_ack``.
        Lookups answer retry until then, and its credit returns with the ack.
-     - ``test=backpressure`` (lookups of a queued page while the flush port
-       is stalled), ``test=lookups``, ``test=cases`` (flush retry), protocol
-       model with the acknowledgement switch
+     - ``test=backpressure`` (lookups of pages queued behind a stopped flush
+       port), ``test=lookups`` (retry until the page is taken), case
+       ``flush_retry``. Not yet covered: protocol model with the
+       acknowledgement switch
    * - S5
      - Test was followed by a core reset only, which left the AXI domain and
        the configuration at the values shift had left, so the first append
        used a random capacity and the first AXI access could hang.
      - high
      - Both resets are asserted together after any scan operation.
-     - ``test=resets`` (both resets, then an AXI access and an append in the
-       first ready cycle), gate-level runs from random starts
+     - ``test=resets`` (scan shift, then both resets, an AXI read and an
+       append in the first ready cycle), case ``both_resets``,
+       ``runs/scan_shift_1.rst`` (both final netlists)

@@ -1,7 +1,7 @@
 ZMC integration notes
 =====================
 
-The ZMC is handed over as one hard block, ``zmc_top``, a 642 x 321 um
+The ZMC is handed over as one hard block, ``zmc_top``, a 604.8 x 302.4 um
 rectangle in ASAP7 with the eight ``zmc_slice`` partitions and its 80 SRAM
 macros inside. It sits with the host front end and the AXI4-Lite master to
 its west, the flash back end to its east and the read path to its north.
@@ -27,7 +27,8 @@ Clocks
    * - ``clk_axil``
      - 1740 ps
      - 10 ns
-     - ``clk_core`` divided by two outside the block, enters on the west edge
+     - ``clk_core`` divided by two outside the block, enters on the south edge
+       beside ``clk_core``
 
 The two clocks are related. Their rising edges must be aligned at the ports,
 because the block times every path between them as an ordinary path of one
@@ -133,31 +134,36 @@ Pin sides
      - Ports
      - Pins
    * - West
-     - ``host_cmd_*``, ``host_resp_*``, all ``axil_*``, ``clk_axil``,
-       ``rst_axil_n``, at the spine's west end
-     - 310
+     - ``host_cmd_*``, ``host_resp_*``, all ``axil_*``, at the spine's west
+       end (y 116.1 to 186.3 um)
+     - 308
    * - East
      - ``fbe_cpl_*``, ``fbe_fill_*``, ``fbe_flush_*``, at the spine's east end
+       (y 116.1 to 186.3 um)
      - 646
    * - North
-     - ``rdp_lkp_*``, ``rdp_res_*``, centerd over the middle channel
+     - ``rdp_lkp_*``, ``rdp_res_*``, within the middle channel
+       (x 297.36 to 307.392 um)
      - 164
    * - South
-     - ``clk_core``, ``rst_core_n`` at the middle channel, ``scan_en``,
-       ``scan_in``, ``scan_out``
-     - 37
+     - ``clk_core`` at the middle of the edge (x 302.4 um), ``clk_axil``,
+       ``rst_core_n``, ``rst_axil_n``, ``scan_en``, ``scan_in``, ``scan_out``
+       within 10 um of it
+     - 39
 
 Pins are on the horizontal layers M4 and M6 on the west and east edges, and
-on the vertical layers M5 and M7 on the north and south edges. The block uses
-M1 to M7 for signals and M8 and M9 for its power mesh.
+on the vertical layers M5 and M7 on the north and south edges, with
+``clk_core`` on M5. The block uses M1 to M7 for signals and M8 and M9 for its
+power mesh.
 
 
 Power
 -----
 
 The block has one supply, VDD, and one ground, VSS. They are brought in on the
-top's M9 at bump sites on a 50 um pitch for each rail, over the whole block.
-The M8 and M9 mesh carries them to the spine and, by stacked vias, to each
+top's M9 at bump sites on a 50 um pitch for each rail, over the whole block,
+VDD at odd multiples of 25 um in x and y and VSS at even ones. The M8 and M9
+mesh carries them to the spine and, through M7 straps and their vias, to each
 slice's M6 straps. The block's static IR drop budget is 3%, split 1.0% inside
 a slice and 2.0% in the top's grid. Drop outside the block, in the package and
 bumps, is the chip's to budget. The macros draw 12.8 mW a slice at full

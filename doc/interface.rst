@@ -31,7 +31,7 @@ Ports
      - in
      - 1
      -
-     - west
+     - south
      - AXI clock, 1740 ps, ``clk_core`` divided by two, rising edges aligned
    * - ``rst_core_n``
      - in
@@ -43,7 +43,7 @@ Ports
      - in
      - 1
      - ``clk_axil``
-     - west
+     - south
      - AXI-domain reset, active low, may be asserted asynchronously
    * - ``host_cmd_valid``, ``host_cmd_ready``
      - in, out
@@ -469,10 +469,12 @@ the extent is written with the zone's generation and the line becomes dirty.
 If it holds one with the same base, nothing changes. If the base differs, the
 completion is counted in ``EXTENT_CONFLICT`` and the old base stays. The block
 is persisted in every case. When the completion makes ``dp`` pass the end of
-its own page, the line, with this extent in it, is sent to the flush queue in
-the same operation and becomes clean. A page that ``dp`` passes because of a
-completion in the next page stays dirty, and is written back later by eviction
-or by the flush engine.
+its own page and the line is dirty after it, the line, with this extent in
+it, is sent to the flush queue in the same operation and becomes clean. A line
+that is still clean holds only extents that have already gone to the back
+end or came from it, and is not sent again. A page that ``dp``
+passes because of a completion in the next page stays dirty, and is written
+back later by eviction or by the flush engine.
 
 
 Lookups
@@ -538,14 +540,18 @@ Flushes
 
 The ZMC sends a dirty page on ``fbe_flush`` in three cases:
 
-* a completion makes ``dp`` pass the end of its own page,
+* a completion makes ``dp`` pass the end of its own page and leaves its line
+  dirty,
 * a completion or fill evicts a dirty unpinned line,
 * the flush engine writes back a dirty unpinned line.
 
 The flush engine of a slice runs while its count of dirty lines is above
 ``FLUSH_HIGH``, and once started goes on until the count is at ``FLUSH_LOW``
-or below. It uses only issue slots that nothing else wants, and which line it
-takes, and when, is free.
+or below. It flushes no line past that point, so with ``FLUSH_LOW`` below
+``FLUSH_HIGH`` the engine alone brings the count down to exactly
+``FLUSH_LOW``. With ``FLUSH_LOW`` at or above ``FLUSH_HIGH`` it stops at
+``FLUSH_HIGH``. It uses only issue slots that nothing else wants, and which
+line it takes, and when, is free.
 
 A flushed page carries the line's valid extents under its mask, the zone and
 page, and bits [3:0] of the extents' generation. Bits [58:0] of an extent

@@ -45,30 +45,39 @@ third of its instances, and in-flight data per zone is capped at 512 KiB of
      - Job
    * - ``zmc_ingress``
      - slice
-     - Boundary registers, the five issue queues, the issue arbiter and the
-       flush credits
+     - Boundary registers, reset and sweep control, the issue phase and the
+       issue arbiter
    * - ``zmc_zone_state``
      - slice
-     - Zone words in two 128x64 register files, command checks and admission
+     - Zone words in two 128x64 register files, command checks, per-set
+       reservation counts and refused-zone records
    * - ``zmc_window``
      - slice
      - Completion bitmaps in the window macro pair, merge and contiguity scan
+       (with ``zmc_slice_first_one``)
    * - ``zmc_map_cache``
      - slice
-     - Tags, extent lines, pin, dirty and LRU flags, reservation counts
+     - Tags, extent lines, pin, dirty and LRU flags, and the flush engine's
+       line finder
    * - ``zmc_flush_queue``
      - slice
-     - Four-page flush queue and the flush engine
+     - Four-page flush queue, flush credits and the flush engine's thresholds
    * - ``zmc_egress``
      - slice
-     - Output registers for append responses, lookup results and flush beats
+     - Output buffers for append responses and lookup results, event strobes
    * - ``zmc_distributor``
      - top
-     - Zone hash and the spine registers beside each slice
+     - Input skid buffers, zone hash, central and spine registers of every
+       slice, configuration copies
    * - ``zmc_merger``
      - top
-     - Append responses merged at the west port, lookup results and flushes
-       merged along each row
+     - Append responses merged at the west port, lookup results merged along
+       each half row, flushes merged along each row, flush acknowledgements
+   * - ``zmc_spine_skid``, ``zmc_spine_hop``, ``zmc_spine_split``,
+       ``zmc_spine_row_stage``, ``zmc_spine_arbiter``
+     - top
+     - Two-entry skid buffer, one-entry spine register, page-to-beat
+       register, row merge stage and round-robin arbiter
    * - ``zmc_regs``
      - top
      - AXI4-Lite register block
@@ -76,7 +85,7 @@ third of its instances, and in-flight data per zone is capped at 512 KiB of
      - top
      - Event counters for all slices
    * - ``zmc_reset_sync``
-     - both
+     - top
      - Two-flop reset synchronizer
    * - ``zmc_clock_gate``
      - both
@@ -114,12 +123,12 @@ clock.
 Each domain has an active-low reset port, ``rst_core_n`` and ``rst_axil_n``.
 Each goes through ``zmc_reset_sync`` (two flops) and is used as a synchronous
 reset from there on. No flop has an asynchronous reset, because the kit's scan
-flops have no reset pin. The top drives each slice's ``rst_core_n`` from its
-synchronized core reset through one register placed beside the slice, so the
-reset is already synchronous at the slice port and reaches all eight slices on
-the same edge. Only control flops are reset. Datapath flops and macro contents
-are not, which is why every core reset is followed by the initialization
-sweep described in the ZMC interface (Resets).
+flops have no reset pin. The spine registers, skid buffers, mergers and
+counters take the synchronized core reset directly. Each slice gets it through
+one more register placed beside the slice, so the reset is already synchronous
+at the slice port and reaches all eight slices on the same edge. Only control
+flops are reset. Datapath flops and macro contents are not, which is why every
+core reset is followed by the initialization sweep (see Reset and sweep).
 
 There are two modes. In ``func`` the scan enable is low. In ``shift``
 ``scan_en`` is high and both clocks run at 10 ns.
@@ -131,9 +140,9 @@ Zone state and the completion window
 A zone word is 64 bits in a zone-state register file. It holds the write
 pointer ``wp``, the durable pointer ``dp``, the state (empty, open or full)
 and a 24-bit generation. Slot bit 7 picks one of the two register files and
-slot bits 6 to 0 are the address. Every operation reads the zone word in S0
+slot bits 6 to 0 are the address. Every operation reads the zone word in S0,
 and the command checks, completion checks and lookup decisions all work from
-it.
+it in S1.
 
 The window word of a zone holds one bit for each block position modulo
 ``WINDOW_BLOCKS``. Rather than clearing bits as ``dp`` advances, the bit for
@@ -144,11 +153,17 @@ a zone that starts at block 0, which is what a zone reset and the sweep write.
 For example, block 3 is persisted in the first lap when bit 3 is 0, and block
 259 in the second lap when bit 3 is 1.
 
-A completion sets its block's parity bit in S1 and writes the merged word
-back. In S2 the contiguity scan finds the first block at or after ``dp`` that
-is not persisted, which is the new ``dp``. The scan works on the merged word
-registered at the end of S1, never on the macro output, so the macro read and
-the scan each get a cycle of their own.
+A completion is taken when its block lies in ``[dp, wp)`` and is not yet
+persisted. It sets its block's parity bit in S1 and writes the merged word
+back in the same cycle. Also in S1, the merged word is compared with the
+parity that the current window expects, which gives a vector of gaps, and the
+vector is split at ``dp``'s position into a part at or above it and a part
+below it. Both parts are registered. In S2 two priority encoders find the
+first gap at or above ``dp`` in this lap and, failing that, the first gap
+below it in the next lap, which is the new ``dp``. When there is no gap at all
+``dp`` moves a whole lap. This needs no rotator, and the scan works from
+registers, never from the macro output, so the macro read and the scan each
+get a cycle of their own.
 
 
 Map cache and flush queue
@@ -158,59 +173,183 @@ A map page covers 256 blocks of one zone as four extents of 64 blocks. An
 extent holds the physical base of its group and the zone's full generation
 when it was written. The cache has 64 sets of four ways, one 256-bit line a
 way, and the set is ``slot[5:0]``. A set therefore serves exactly four zones
-of its slice, told apart by ``slot[7:6]``.
+of its slice, told apart by ``slot[7:6]``. A tag holds a valid bit, the zone
+(``slot[7:6]``), the page and a mask of the extents the line holds.
 
-A line is pinned while it is valid, its page still has blocks in
-``[dp, wp)`` and it holds an extent. Pinned lines are never evicted or
-flushed. A dirty line holds extents written by completions and not yet
-flushed. Since a pinned line cannot be flushed, every dirty unpinned line
-holds only extents below ``dp``, so it can always be written back.
+Lines and flags
+~~~~~~~~~~~~~~~
+
+A line is pinned when it is valid, holds at least one extent and its page has
+a block in ``[dp, wp)`` of its zone, that is, ``dp != wp`` and the page lies
+between ``dp``'s page and the page of ``wp - 1``. Every other valid line is
+unpinned. Pinned lines are never evicted or flushed. Only an operation of the
+zone moves its pointers, so in S2 every operation of a zone recomputes the pin
+flags of that zone's lines in the set from the final pointers and the tags as
+the operation leaves them. A flush-engine operation leaves them alone.
+
+A dirty line holds extents written by completions and not yet flushed. A
+completion that adds an extent makes its line dirty, and one that finds its
+extent already present leaves the flag as it was. A line installed by a fill
+is clean, and a fill that merges into a line leaves its flag alone. A fill
+takes only extents of the zone's full current generation, and one whose
+header matches but that brings none changes nothing and is not counted. A flushed
+line stays valid and becomes clean. Since a pinned line cannot be flushed,
+every dirty unpinned line holds only extents below ``dp``, so it can always
+be written back.
+
+Each set has true LRU order over its four ways, kept as a 2-bit age for each
+way. A line becomes the most recent of its set when a completion is taken into
+it, when a fill adds an extent to it or installs it, and when a lookup is
+answered mapped from it. A fill that adds nothing, a dropped completion and a
+lookup with any other answer leave the order alone.
+
+A completion or fill that misses takes its victim in this order: the lowest
+invalid way, then the least recently used clean unpinned way, then the least
+recently used dirty unpinned way, which goes to the flush queue in the same
+operation.
+
+The pin, dirty and LRU flags of the 64 sets are flops, not macros. An
+operation reads its set's flags at issue and writes them back in S3. The
+operation issued two cycles earlier is then in S3, so S1 takes the flags from
+its S3 registers when both name the same set.
+
+Page reservations
+~~~~~~~~~~~~~~~~~
 
 Each set keeps a reservation count, the number of pages that its four zones
-have in flight. A zone has at most two pages in flight because its window
-spans at most 256 blocks. An append that would raise the count above four is
-refused. A completion that misses therefore always finds an unpinned way,
-since its own page is one of the four in flight and at most three others can
-hold pinned lines. Victims are taken in this order: an invalid way, the least
-recently used clean unpinned way, then the least recently used dirty unpinned
-way, which goes to the flush queue.
+have in flight, ``pages(dp, wp)`` summed over the zones. A zone has at most
+two pages in flight because its window spans at most 256 blocks. An append or
+write of n blocks needs one new page when ``dp == wp`` or ``wp`` is at a page
+boundary, and one more when its last block ``wp + n - 1`` lies in the page
+after ``wp``'s, so 0, 1 or 2 in all. It is refused when it needs a new page
+and the count would rise above four. A completion that misses therefore always
+finds an unpinned way, since its own page is one of the four in flight and has
+no line, so at most three other lines of the set are pinned.
+
+The admission check in S1 uses the count as it stood. The count itself is
+recomputed in S2 for every operation of a zone, as the old count less
+``pages`` of the old pointers plus ``pages`` of the final ones, so appends,
+resets and completions that move ``dp`` all keep it exact.
 
 Without more, three zones of a set could keep taking page reservations as
 they free up while the fourth is refused every time it retries. Each set
-therefore records one refused zone. While it is recorded, the other zones of
-the set are refused any append that needs a new page, and the record clears
-when that zone is admitted, reset or finished.
+therefore records one refused zone. An append that passes every other check
+but is refused for the count records its zone, if no other zone is recorded.
+While a zone is recorded, the other zones of the set are refused any append
+that needs a new page. The record clears when that zone is admitted, reset or
+finished. The counts and records are flops read at issue and written in S3,
+with the same S1 bypass as the line flags.
 
-The flush queue holds four pages. It is managed by credits taken at issue: two
-for a completion (a dirty victim and its own finished page), one for a fill or
-a flush-engine operation (a dirty victim). An operation issues only when its
-credits are free. Credits that an operation does not use come back in S2, and
-the credit of a queued page comes back when the top reports, on
-``flush_ack``, that the flash back end took the page. Until then the page
-stays in the queue, marked sent, and lookups that need it answer retry. The
-top returns acknowledgements to each slice in that slice's order, which the
-merger chains keep.
+Flush queue and credits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The flush queue holds four pages and is managed by credits taken at issue:
+two for a completion (a dirty victim and its own finished page), one for a
+fill or a flush-engine operation (a dirty victim). An operation issues only
+when its credits are free. Credits come back in three ways:
+
+* Credits that the operation will not use come back at the end of S1, as soon
+  as the tag compare shows them unused. A completion keeps one credit for a
+  dirty victim, and one for its own page only when its line was taken and its
+  block is at ``dp``. A fill keeps one only for a dirty victim, and a
+  flush-engine operation only when its line is still dirty and unpinned.
+* A completion that kept its page credit returns it at the end of S2 if the
+  scan shows that ``dp`` did not pass the end of the page, or if the line is
+  clean after the merge.
+* The credit of a queued page comes back when the top reports, on
+  ``flush_ack``, that the flash back end took the page. ``flush_ack`` is
+  registered on the free-running clock, and the credit is free from the
+  second edge after ``flush_ack`` rises.
+
+A completion that makes ``dp`` pass the end of its own page queues the merged
+line in S2, but only if the line is dirty after the merge. A clean line holds
+only extents that have already gone to the back end or came from it, so it is
+not sent again. Until a queued page is acknowledged it stays in the queue, marked
+sent, and lookups that need it answer retry. Lookups match a queued page by
+slot and page number. The top returns acknowledgements to each slice in that
+slice's order, which the merger chains keep.
+
+A queued page carries bits [3:0] of its extents' generation in the header. A
+finished page takes them from the zone word, and an evicted or flushed line
+from its lowest valid extent. Both are the same, because a line only ever
+holds extents of one generation (a zone reset drops the zone's lines and the
+sweep invalidates every tag).
+
+Flush engine
+~~~~~~~~~~~~
 
 The flush engine writes back dirty unpinned lines in issue slots that no other
-queue wants, once the slice's dirty count is above ``FLUSH_HIGH``, and stops
-at ``FLUSH_LOW``.
+queue wants. It starts when the slice's dirty-line count rises above
+``FLUSH_HIGH`` and stops when the count is at or below ``FLUSH_LOW`` and not
+above ``FLUSH_HIGH``, so with ``FLUSH_LOW`` at or above ``FLUSH_HIGH`` it runs
+down to ``FLUSH_HIGH``. The count takes an operation only after its S3, so the
+engine decides on the count less its own operations in S1 to S3, to avoid
+issuing up to two flushes past ``FLUSH_LOW``. The thresholds and both state
+flops are updated on the root-gated clock, which a configuration write opens
+(see Clock distribution and gating).
+
+The interface leaves free which line the engine takes. In this design a small
+finder walks the sets in turn and offers the lowest dirty unpinned way of the
+first set that has one. The operation checks that line again in S1 with the
+bypassed flags and does nothing, returning its credit, if it is no longer
+dirty and unpinned. The finder stops after a whole round of sets without a
+candidate and starts again when any operation finishes.
 
 Commands, completions and lookups never wait for each other. Nothing waits on
 a command, because a command that cannot be admitted is answered at once with
 status 6. A completion waits only for flush credits, and those come back
 through the flush port independently of every other queue, so a slice cannot
-deadlock. The zone and map-page rules and the slice pipeline are each checked
-by a Murphi model (ZMC verification plan, Protocol models).
+deadlock. These rules and the slice pipeline are model-checked as the ZMC
+verification plan (Protocol models) describes.
 
 
 Slice pipeline
 --------------
 
-The slice issues one operation on every even cycle, counted from the end of
-the initialization sweep. It chooses from five queues: command, completion,
-lookup, fill and flush engine. The flush engine takes only slots that no other
-queue wants. Among the other four, issue is round robin over those whose
-credits and egress space are free.
+Boundary registers and issue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice input group lands in its own one-entry boundary register: command,
+completion, lookup and the two beats of a fill. Its ready is a flop, high
+when the register will be empty after the current edge. Command, completion
+and lookup registers are freed at issue, because the operation copies what it
+needs into its S1 registers. A fill register is held until the fill's S2
+ends, because the line merge in S2 reads the page from it.
+
+The slice issues at most one operation every two cycles, on even cycles
+counted from the end of the initialization sweep. A phase flop on the
+free-running clock, held at zero through reset and sweep and toggling after,
+marks the issue cycles, so the phase is kept while the root clock gate is
+shut. An operation is issued from one of five sources, when its condition
+holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Source
+     - Condition
+   * - Command
+     - Register full and the append response buffer holds fewer than two
+       responses
+   * - Completion
+     - Register full and two flush credits free
+   * - Lookup
+     - Register full, and the lookup result buffer plus the lookups in S1 and
+       S2 come to fewer than two
+   * - Fill
+     - Both beats in and not yet issued, and one flush credit free
+   * - Flush engine
+     - Engine running with a candidate line, one flush credit free, and no
+       other source ready
+
+Among the first four, issue is round robin, starting after the source granted
+last. The flush engine takes only slots that none of them wants. The response
+buffers have two entries each, so a response formed in S1 or S2 always finds
+room once the issue condition passed.
+
+Stages
+~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -227,38 +366,42 @@ credits and egress space are free.
      - read
      - read set
      -
-     - arbitration, credits
+     - arbitration, credits, set flags read
    * - S1
      -
      - merge, write
      - compare, update, write
      - read hit or victim way
-     - zone checks, admission, append response
+     - zone checks, admission, append response, gap vector, unused credits
    * - S2
      -
      -
      -
      - merge, write
-     - contiguity scan, new ``dp``, lookup result, flush capture
+     - contiguity scan, new ``dp``, reservation count, pin flags, lookup
+       result, page to the flush queue
    * - S3
      - write
      -
      -
      -
-     - pin, dirty, LRU and reservation updates
+     - zone word, pin, dirty and LRU flags, reservation count and record
+       written back
 
-The one bypass is in S1. It takes the zone word from the previous operation's
-S2 registers when both name the same slot, and the set's pin, dirty and LRU
-flags, reservation count and refused-zone record when both name the same set,
-because the previous operation writes them only in S3. With issue fixed to
-even cycles, every other read of a memory comes at least one edge after the
-last write to it, and the single-port macros see reads and writes on edges of
-opposite parity. Issue at an odd spacing would let two operations three
-cycles apart read and write the zone-state register file on the same edge,
-outside the bypass, and the file returns the old word in that case. Two
-appends to one zone would then get the same address.
+The one bypass is in S1. The operation issued two cycles earlier is in S3
+then, and S1 takes from its S3 registers the zone word when both name the
+same slot, and the set's flags, reservation count and refused-zone record
+when both name the same set. With issue fixed to even cycles, every other
+read of a memory comes at least one edge after the last write to it, and the
+single-port macros see reads and writes on edges of opposite parity. Issue at
+an odd spacing would let two operations three cycles apart read and write
+the zone-state register file on the same edge, outside the bypass, and the
+file returns the old word in that case. Two appends to one zone would then get
+the same address.
 
-Every macro is enabled only in the cycles in which it is accessed.
+Every macro is enabled only in the cycles in which it is accessed. The data
+pair's address comes from S1 for a read and from S2 for a write, which never
+fall in the same cycle.
 
 The tight paths all start at a macro output. The numbers below rest on the
 macros' typical-only Liberty, derated by 10%, so they are estimates.
@@ -277,14 +420,126 @@ macros' typical-only Liberty, derated by 10%, so they are estimates.
    * - Zone word read, checks, append response register
      - 870 - 240 - 26 = 604 ps less the flop's setup
    * - Contiguity scan (S2)
-     - A full cycle from a register, for a 256-bit search from ``dp``
+     - A full cycle from a register, for two 256-bit priority encoders
 
 Every macro input also needs 50 ps of hold, which the flow meets with hold
 buffers at the macro's pin edge.
 
+Reset and sweep
+~~~~~~~~~~~~~~~
 
-Append latency and throughput
------------------------------
+A slice registers its ``rst_core_n`` once more on the free-running clock.
+One edge after that register goes low, every input ready falls and ``busy``
+rises, so both change at the second edge after ``rst_core_n`` falls at the
+slice port. The root clock gate and every leaf gate are forced open while
+that register is low and while ``busy`` is high, so the synchronous resets
+and the sweep reach every flop. The reset empties the boundary registers, the
+pipeline, the response buffers and the flush queue, and clears the dirty-line
+count and the credits (four free).
+
+The sweep starts at the first edge after the slice leaves reset and takes
+256 cycles, one counter step a cycle. At step i:
+
+* word i of both window macros is written all ones,
+* for i below 128, word i of both zone-state files is read, and at step i + 1
+  it is written back as empty with ``wp = dp = 0`` and its generation plus
+  one,
+* for i below 64, word i of all four tag macros is written invalid, and set i
+  gets cleared pin and dirty flags, a fixed LRU order, a zero reservation
+  count and no refused zone.
+
+``busy`` falls at the edge of the last step and the readies rise one edge
+later. The phase flop is held at zero until then, so the cycle right after
+``busy`` falls is an issue cycle. The slice's copies of the configuration
+are reloaded throughout reset and sweep.
+
+
+The spine
+---------
+
+Requests
+~~~~~~~~
+
+Each of the four input ports (``host_cmd``, ``rdp_lkp``, ``fbe_cpl``,
+``fbe_fill``) ends in a two-entry skid buffer beside its pin, whose output
+register is the port's input register and whose ready is a flop. Behind it,
+the zone hash picks the slice, and the request, cut down to the slice's
+fields, goes through two one-entry registers for that slice: a central
+register fed from the skid buffer, and a spine register beside the slice. Each
+one-entry register's ready is its inverted full flag, so it passes one
+transfer every two cycles, which is exactly a slice's issue rate.
+
+The head of a skid buffer moves on only when its slice's central register is
+free. Until then the requests behind it wait, whatever their slice, so one
+busy slice holds back a port's traffic to the others. A fill crosses the spine
+as a whole 288-bit page into its slice's central register, which sends it on
+as two 144-bit beats through a beat-wide spine register, so a slice takes at
+most one fill page every four cycles.
+
+``ZONE_CAP``, ``FLUSH_HIGH`` and ``FLUSH_LOW`` reach each slice through a
+register copy of its own, loaded throughout a core reset and at each
+``cfg_update`` strobe, which is registered for each slice as well.
+
+Responses
+~~~~~~~~~
+
+Append responses wait in a one-entry spine register beside each slice. Its
+input rebuilds the 11-bit zone from the slot and the slice index and shifts it
+by ``ZONE_SHIFT``, so that the long wire to the west port carries only the
+held response. At the west port an eight-way round-robin arbiter takes one
+register at a time, adds the offset P to the shifted zone to form the LBA,
+and writes the response into the ``host_resp`` skid buffer, whose output
+register drives the port. ``ZONE_SHIFT`` reaches the spine registers through a
+core-side copy that is loaded on every core edge, with no update strobe.
+
+Lookup results merge along each half row. Every slice has a row stage beside
+it, a one-entry register with a two-way arbiter between its own slice and its
+neighbor's stage. The stages of the outer slices (0, 3, 4 and 7) feed those of
+their inner neighbors (1, 2, 5 and 6), and a four-way round-robin arbiter at
+the middle of the north edge takes the inner stages into the ``rdp_res`` skid
+buffer. Each stage builds the 11-bit zone of its own slice's results.
+
+Flush beats merge along each row toward the east port, slices 0 to 3 and 4 to
+7 in order, through the same kind of stage. A stage alternates between its own
+slice and the chain when both have beats waiting, and a page's two beats keep
+the stage until the second has passed, so pages never interleave. The stage
+beside each slice XORs the slice index into the zone's low bits and carries
+the index alongside. At the east port the two rows take turns page by page.
+Beat 0 waits in a register, and the joined page goes into the ``fbe_flush``
+skid buffer with its slice index. When ``fbe_flush`` takes a page, a strobe
+for its slice passes two more registers, central and beside the slice, and
+becomes that slice's ``flush_ack``. Pages of one slice keep their order all the
+way, so acknowledgements come back in the order of that slice's queue.
+
+Event strobes are registered once at the top, and each counter adds the
+strobes of all eight slices in one cycle.
+
+Configuration
+~~~~~~~~~~~~~
+
+The register block runs on ``clk_axil``. It takes a write's address and data
+on their own channels, in either order, and one write and one read at a time.
+A write acts at the ``clk_axil`` edge after both are held, which is also the
+edge that raises ``axil_bvalid``. Read data follows one cycle after the read
+address. ``axil_awready`` and ``axil_arready`` are flops, low while the core
+domain is in reset or sweeping, and low while a request or response of their
+channel is pending. ``axil_wready`` does not depend on the core domain, so a
+write whose address was taken before a core reset still completes. The
+configuration registers take their reset values only at a ``clk_axil`` edge
+at which both synchronized resets are low, and an AXI reset alone clears only
+the channel flops. A write to ``ZONE_CAP``, ``FLUSH_HIGH``
+or ``FLUSH_LOW`` flips a toggle, which the core side turns into a one-cycle
+``cfg_update`` strobe two core edges later. The counters are read straight
+from their core flops, because the two clocks are related.
+
+Each reset port is synchronized in its own domain. The port readies of the
+core side fall at the third core edge that samples ``rst_core_n`` low, and
+rise two edges after the last slice's ``busy`` falls. The AXI address readies
+follow at the next ``clk_axil`` edge.
+
+
+Latency and throughput
+----------------------
 
 An uncontended append counts these edges after the one that captures it in
 the ``host_cmd`` input register:
@@ -296,34 +551,53 @@ the ``host_cmd`` input register:
    * - Edge
      - Register loaded
    * - 1
-     - Central distributor register
+     - Central register of the target slice
    * - 2
      - Spine register beside the slice
    * - 3
      - Slice boundary register
    * - 4 or 5
-     - S0, or one edge later when edge 4 is not an issue edge
+     - S1 registers at issue, one edge later when the cycle after edge 3 is
+       not an issue cycle
    * - 5 or 6
-     - S1 result into the egress register that drives ``aresp``
+     - Append response buffer of the slice, from S1
    * - 6 or 7
-     - Merger register at the west port
+     - Spine register beside the slice, with the zone shifted
    * - 7 or 8
-     - ``host_resp`` output register
+     - ``host_resp`` output register, after the LBA add and the west arbiter
 
-That is 7 or 8 edges against the specification's limit of 9. The spare edge
-is kept for the return wire from the far slices, which crosses about 555 um
-of spine to the west port within the top's 450 ps share (see Timing budgets).
-If global routing shows that wire cannot make it, one more register on the
-return path still keeps the latency at 9.
+That is 7 or 8 edges against the specification's limit of 9. The longest wire
+on the way runs from the spine registers beside slices 3 and 7, about 525 um
+from the west port, through the LBA add and the arbiter in one cycle.
+
+Other paths, uncontended and counted the same way from the input register of
+the port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Path
+     - Edges
+   * - Lookup to ``rdp_res_valid``
+     - 8 or 9 for slices 1, 2, 5 and 6, one more for slices 0, 3, 4 and 7
+   * - Completion to its issue
+     - 4 or 5, ``dp`` moved at 6 or 7
+   * - Fill to its issue
+     - Beats in the slice at 3 and 5, issue at 6 or 7
+   * - Page queued (end of its S2) to ``fbe_flush_valid``
+     - 5 for slices 3 and 7, one more for each slice further west, 8 for
+       slices 0 and 4
+   * - ``fbe_flush`` handshake to ``flush_ack`` at the slice
+     - 2, and the slice's credit and queue entry are free 2 edges later
 
 A slice issues one operation every two cycles, so it takes one command,
 completion or lookup every two cycles, or 500 per 1000 cycles, when no fill is
 offered. Each fill takes one slot. Back-to-back completions to one zone make
 the window macro pair read, merge and write in two cycles, which is why the
-window write sits in S1. Every spine hop is a one-entry register whose ready
-is its registered not-full flag, so it passes one transfer every two cycles,
-which is exactly the slice's rate. The rule and its measurement are in the
-ZMC interface (Throughput).
+window write sits in S1. Every spine register passes one transfer every two
+cycles, which is exactly the slice's rate. The rule and its measurement are in
+the ZMC interface (Throughput).
 
 
 Memories
@@ -356,7 +630,7 @@ Memories
 
 That is 10 macros a slice and 80 in all. Each tag macro serves one way at the
 set's address. The data pair holds a line as two 128-bit halves at address
-``{way, set}``. The window pair holds a zone's word as two halves at the
+``{set, way}``. The window pair holds a zone's word as two halves at the
 slot's address.
 
 The kit's views of these macros are missing or wrong, so the project carries
@@ -371,62 +645,84 @@ word. Every signal pin is on the macro's left edge on M4.
 Floorplan
 ---------
 
-The die is a 2:1 rectangle of 642 x 321 um, fixed at RTL freeze. Slices 0 to
-3 form the north row and 4 to 7 the south row, west to east. The south row is
-the same partition mirrored about the x axis, so every slice's pins face the
-spine that runs between the rows. The top logic sits in that spine.
+The die is a 2:1 rectangle of 604.8 x 302.4 um. Slices 0 to 3 form the north
+row and 4 to 7 the south row, west to east, and the top logic sits in the
+spine between the rows. A slice has its pins on its north edge, so the south
+row is placed as drawn (R0) and the north row is mirrored about the x axis
+(MX). Every slice's pins then face the spine.
 
 Slice core
 ~~~~~~~~~~
 
+The slice die is 138.24 x 110.70 um, and its core is 136.08 x 108.54 um
+(2,520 placement sites by 402 rows), 1.08 um inside the die on every side.
+
 Slice utilization is standard cells and taps over the core area less macros,
 their halos and pin-access gaps, measured on the routed database without fill.
-Its target is 62%.
+Its target is 62%. The core was sized from the synthesized netlist:
 
 * Macros: 2 x 8.36 x 33.6 + 4 x 16.72 x 84.0 + 4 x 14.63 x 6.0 = 561.8 +
-  5,617.9 + 351.1 = 6,531 um2.
-* Halos: a 1 um halo round each macro takes the sum of the perimeters plus
-  the corners, 1,138.6 + 40 = 1,179 um2. The outer macro of each side-by-side
-  256x128 pair needs a 3 um pin-access gap along its 84 um pin edge, 2 um
-  beyond its halo, which adds 2 x 84 x 2 = 336 um2. Together about
-  1,500 um2.
-* Cells: 36,000 instances at about 0.15 um2 each, about 5,500 um2 once routed
-  (estimate).
+  5,617.9 + 351.1 = 6,531 um2 of the core's 14,770 um2.
+* Halos and gaps: a 2 um halo round every macro, and a 4 um pin-access gap
+  wherever a pin edge faces another macro, leave about 6,620 um2 of rows.
+* Cells: 3,060 um2 synthesized, about 3,600 um2 with taps once placed.
 
-At 62% the cells need 5,500 / 0.62 = 8,871 um2 of free area, so the core needs
-6,531 + 1,500 + 8,871 = 16,902 um2, for example 150 x 113 um. We take
-150 x 120 um (18,000 um2) as the first outline. The estimate then sits at
-5,500 / 9,969 = 55%, which leaves room for 12% more cell area before the
-target is reached. The final outline is set at RTL freeze from the measured
-cell area.
+Placement therefore starts at about 54%, which leaves the clock tree and hold
+buffers room below 62%. The slice is kept about 27 um wider than tall so that
+four slices, three channels, two rows and the spine make a 2:1 die.
 
-Inside the slice the ports sit at the middle of the spine edge, with ingress,
-egress and the arbiter behind them. The zone-state register files sit near
-the center, because every operation starts there. The window pair sits on one
-side with the window logic, and the data pair and the four tag macros on the
-other, against the side and far edges. Each 256x128 pair takes
-2 x 16.72 + 3 = 36.4 um of width and 84 um of the 120 um height, which leaves
-36 um along the spine edge for ingress and egress. Every macro pin edge faces
-logic or a pin-access gap of at least 3 um.
+In the slice's own frame the macros stand against the south edge, far from
+the pins, with every pin edge turned toward the middle of the slice. The window pair is at the west
+edge, mirrored (MY) so that its pins face east, and the data pair is at the
+east edge facing west. In each pair the outer macro's pin edge faces the back
+of the inner one across the 4 um gap. The four tag macros stand in two columns
+of two above the data pair, next to its address pins, again with the outer
+column facing the inner one across 4 um. The two macros of a column keep a
+halo between them, because the lowest pin of the upper one lies 48 nm above
+its edge. The zone-state register files stand back to back in the middle,
+level with the top of the large macros, one facing the window side and one
+the map-cache side, so that the issue logic above reaches both. Each pair of
+large macros takes 2 x 16.72 + 4 = 37.44 um of width and 84 um of height,
+which leaves 24.5 um along most of the pin edge for ingress, egress and the
+arbiter. The 652 signal pins are on M5, two tracks apart, over 64 um at the
+middle of the north edge.
 
 Die and channels
 ~~~~~~~~~~~~~~~~
 
-Channels between slices in a row are 10 um, within the specification's limit
-of 12 um. The width is 4 x 150 + 3 x 10 + 2 x 6 = 642 um, with a 6 um margin
-at the west and east edges for pin access. At 2:1 the height is 321 um, which
-holds 2 x 120 um of slices, the 70 um spine and 5.5 um at the north and south
-edges.
+The slice pitch in a row is the slice width plus at least 10 um, rounded up to
+a whole number of M5 tracks (48 nm), so that the slices' M5 pins land on the
+top's tracks in every column. That gives 148.272 um and channels of
+10.032 um (209 M5 tracks), within the specification's limit of 12 um. The
+height is 2 x 5.4 + 2 x 110.70 + 70.2 = 302.4 um, with 5.4 um margins at the
+north and south edges, so the 2:1 die is 604.8 um wide. The slice array takes
+4 x 138.24 + 3 x 10.032 = 583.056 um, which leaves margins of 10.848 um at the
+west edge and 10.896 um at the east edge for rows, taps and port pins. The
+core is 1.08 um inside the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Position (um, lower left corner)
+   * - Slices 0 to 3 (MX)
+     - x 10.848, 159.12, 307.392, 455.664, y 186.3
+   * - Slices 4 to 7 (R0)
+     - Same x, y 5.4
+   * - Spine
+     - y 116.1 to 186.3, the full width of the die
+   * - Middle channel
+     - x 297.36 to 307.392
 
 Spine
 ~~~~~
 
 The spine's height is set by its worst cut, at the middle, where the long
-east-west wires run on M4 and M6. The distributor keeps a register for each
-slice near the center, and each is placed on its own slice's side of the
-middle. One copy of each forward bus then crosses the cut, with a valid and a
-ready for each of the four slices beyond it. A fill crosses as a whole page
-and is split into beats in the slice's own register.
+east-west wires run on M4 and M6. Every central register of a port is fed
+from that port's one skid buffer, so each forward bus crosses the cut once,
+wherever its central registers are placed, with a valid and a ready for each
+of the four slices beyond it.
 
 .. list-table::
    :header-rows: 1
@@ -469,31 +765,39 @@ and is split into beats in the slice's own register.
      -
      - 1,044
 
-Lookup results merge along each half row and end at the center, so they do
-not cross the middle cut. M4 (48 nm pitch) and M6 (64 nm pitch) give
-20.8 + 15.6 = 36.5 tracks per um. We allow long wires 45% of them, which
-leaves the rest for the spine's own logic, its connections to the slice pins,
-the clock trunk and the power vias. At 45%, 1,100 wires need
-1,100 / (0.45 x 36.5) = 67 um, so the spine is 70 um, with 2,552 tracks. The
-1,044 wires counted above take 41% of them, about 100 wires inside the
-allowance. The top's 30,000 instances take about
-4,500 um2, a tenth of the spine's 44,940 um2, so wiring and not cells sets its
-height.
+M4 (48 nm pitch) and M6 (64 nm pitch) give 20.8 + 15.6 = 36.5 tracks per um.
+We allow long wires 45% of them, which leaves the rest for the spine's own
+logic, its connections to the slice pins, the clock trunk and the power vias.
+At 45%, about 1,100 wires need 1,100 / (0.45 x 36.5) = 67 um, rounded up to
+whole steps of 5.4 um (20 rows) that is 70.2 um, with 2,559 tracks. The
+1,044 wires counted above take 41% of them.
+
+The spine was sized from this count. As built, more crosses. The
+lookup-result arbiter sits at the middle of the north edge, so the results of
+the west half's inner stages (two 87-bit buses) reach across the middle, and
+each append response crosses with its zone already shifted, wider than the
+45 bits of the slice port. Counted on the placed top, about 1,320 nets cross
+the middle, and the router spreads them over M2, M4 and M6. The top's 30,000 estimated instances take about
+4,500 um2, a tenth of the spine's 42,460 um2, so wiring and not cells sets
+its height.
 
 Pins and routing layers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Host and AXI ports sit on the west edge at the spine's end, flash back-end
-ports on the east edge at the spine's other end, and read-path ports on the
-north edge over the middle channel, which they reach down through that
-channel and on M7 above slices 1 and 2. The pin count on each edge is given in
-the ZMC integration notes (Pin sides). The read path's 164 wires fit in the
-10 um channel's M5 and M7 tracks (208 + 156) at 45%.
+Host and AXI ports sit on the west edge within the spine's height, flash
+back-end ports on the east edge within it, and read-path ports on the north
+edge within the middle channel's width, which their wires run down to the
+spine. ``clk_core`` enters at the middle of the south edge, below the middle
+channel, and ``clk_axil``, both resets and the scan ports sit on the south edge
+within 10 um of it. The pin count on each edge is given in the ZMC integration
+notes (Pin sides). The read path's 164 wires fit in the channel's M5 and M7
+tracks (209 + 156) at 45%.
 
 Partitions route signals on M1 to M6 and carry power on M1, M2, M5 and M6,
-with their pins on the M6 straps. The top routes signals on M1 to M7, and M7
-is the only layer that crosses the slices. The top carries power on an M8 and
-M9 mesh, with stacked vias down to the slices' M6 straps.
+with their supply pins on the M6 straps. The top routes signals on M1 to M7,
+and M7 is the only layer that crosses the slices. The top carries power on M5
+to M7 in the spine and channels and on an M8 and M9 mesh over the whole die,
+with vias from its M7 straps down to the slices' M6 straps.
 
 
 Power grid and IR drop
@@ -502,11 +806,14 @@ Power grid and IR drop
 The specification allows 3% of static drop on each of VDD and VSS. Drops at
 the two levels add, so the budget is split 1.0% for a slice and 2.0% for the
 top, and 1.0 + 2.0 = 3.0%. The top gets the larger share because its current
-crosses the whole die on M8 and M9 from bump sites on a 50 um pitch for each
-rail, while a slice feeds 150 x 120 um from M6 straps with vias from above at
-every crossing. At full activity the macros draw 4 x 2.0 + 6 x 0.8 = 12.8 mW
-a slice, 102.4 mW for all 80. Cell power comes from the workload run's
-activity at sign-off.
+crosses the whole die on M8 and M9, from bump sites on a 50 um pitch for each
+rail (VDD and VSS in a checkerboard), while a slice feeds its
+138.24 x 110.70 um from M5 and M6 straps every 5.4 um, with vias from the top's
+M7 straps at every crossing. In the spine and channels the top's M5 to M7
+straps repeat every 10.8 um, twice the slice's pitch, because the spine needs
+its M6 tracks for the long buses. At full activity the macros draw
+4 x 2.0 + 6 x 0.8 = 12.8 mW a slice, 102.4 mW for all 80. Cell power comes
+from the workload run's activity at sign-off.
 
 
 Timing budgets
@@ -547,43 +854,53 @@ registers.
      - 394 ps
 
 The slice's SDC gives 450 ps of every period to the outside on every port, and
-the top owns the spine wires. Inside, a slice input goes straight to its
-boundary register and an output leaves from a flop, so 394 ps is ample. The
-top's 450 ps pays for the spine register's clock to output and the wire to the
-slice pin, which is short for the forward buses because their spine registers
-sit beside the slice. The longest top-side wires are the append responses from
-slices 3 and 7, whose pins are about 555 um from the west port.
+the top owns the spine wires. Inside, a slice input goes through one buffer to
+its boundary register and an output leaves from a flop. The three output
+readies are the exception, because they drive the load enables of the slice's
+output registers. The top's 450 ps pays for the spine register's clock to
+output and the wire to the slice pin, which is short because every spine
+register sits beside its slice.
 
 
 Clock distribution and gating
 -----------------------------
 
-``clk_core`` enters on the south edge at the middle channel and is carried up
-that channel to the spine center, then east and west by a balanced trunk. The
-trunk is balanced to the slices' registers, not to their clock pins. Each
-slice's clock pin is driven earlier by that slice's insertion delay, taken
-from its routed timing views at each corner, so spine registers and slice
-registers share an edge. The spine-to-slice paths, a few thousand bits, then
-need no hold buffers to make up for skew between the levels. ``clk_axil``
-enters on the west edge and drives only the register block. Its tree is built
-to the same insertion delay as the core trunk at the register block, so the
-paths between the two domains see little skew.
+``clk_core`` enters on the south edge at the middle channel. Four repeaters,
+no more than 50 um apart, carry it up the channel to the spine center, where
+the spine's tree starts with an east and a west branch. The trunk is balanced
+to the slices' registers, not to their clock pins. A separate branch leaves
+the trunk at the spine center and runs east and west along the spine's center
+line, with a repeater every 50 um at most, to one driver for each column,
+which drives its north and south slice. Delay buffers at the trunk end or on
+the branch make each slice's clock pin lead the spine registers' mean arrival
+by the slice's own insertion delay, taken from its routed timing views at each
+corner, so spine registers and slice registers share an edge. The paths
+from the spine into the slices, a few thousand bits, then need no hold
+buffers to make up for skew between the levels. ``clk_axil`` enters on the south edge beside
+``clk_core`` and drives only the register block. Its root is padded until it
+meets ``clk_core`` at the registers that the crossing paths join, so the paths
+between the two domains see little skew.
 
 Every clock gate is ``zmc_clock_gate`` around ``ICGx1_ASAP7_75t_R``, with its
 test enable on ``scan_en``. Every gate is forced open while its domain is in
-reset and during the initialization sweep, so that synchronous resets and the
-sweep reach every flop.
+reset, and every gate of a slice also through the initialization sweep, so
+that synchronous resets and the sweep reach every flop.
 
-In a slice, the boundary registers sit above the root gate. The valid and
-ready flops of each input group are clocked every cycle, and the group's data
-flops sit behind a leaf gate enabled by the input valid. The root gate clocks
-everything else. Its enable comes from flops: any boundary valid, any
-operation in the pipeline, any queue or pending flush, the reset, the sweep,
-and ``cfg_update``. The configuration strobe is what lets a register write
-reach an idle slice, for example a lowered ``FLUSH_HIGH`` that an idle slice's
-dirty count already exceeds. At the top, the spine registers, the counters
-and the register block are gated in the same way, each by its own valids or
-event strobes.
+In a slice, the boundary registers sit above the root gate. The ready,
+occupancy, phase, reset, ``cfg_update`` and ``flush_ack`` flops are clocked
+every cycle, and
+each input group's data flops sit behind a leaf gate enabled by a load into
+that group. The root gate and the five leaf gates hang side by side on
+``clk_core``. The root gate clocks everything else, the ten macros included,
+each of which gets its own clock buffer at the depth of the leaf buffers. Its
+enable comes from flops: any full boundary register, any operation in S1 to
+S3, pending responses, flush beats or acknowledgements, the flush engine at
+work, the reset, the sweep, and the registered ``cfg_update``. The
+configuration strobe is what lets a register write reach an idle slice, for
+example a lowered ``FLUSH_HIGH`` that an idle slice's dirty count already
+exceeds. At the top, every spine register's data flops are gated by their own
+load, the counters by pending event strobes, and the register block's data
+flops by AXI activity.
 
 Idle power
 ~~~~~~~~~~
@@ -604,13 +921,20 @@ Scan
 ----
 
 Every flop is a scan flop and every clock gate opens on ``scan_en``. Chains
-never mix clock domains. The slice has 8 chains. The top has 16 core chains
-and one ``clk_axil`` chain. Core chain i first passes through its share of
-spine flops and then through chain ``i mod 8`` of four slices in order, slices
-0 to 3 for chains 0 to 7 and slices 4 to 7 for chains 8 to 15. The AXI chain
-holds the register block's flops. Chains are stitched by location after the
-first global placement. The kit's scan flop has only an inverted output, so
-chains invert. No chain ends on the first stage of a reset synchronizer.
+never mix clock domains. The slice has 8 chains, stitched in strips by
+location after the first global placement, equal in length within one flop.
+The top has 16 core chains and one ``clk_axil`` chain. Core chain i first
+passes through its share of spine flops and then through chain ``i mod 8`` of
+four slices in order, slices 0 to 3 for chains 0 to 7 and slices 4 to 7 for
+chains 8 to 15. Chains 0 to 7 take their spine flops from the northern half
+of the spine and chains 8 to 15 from the southern half, split at the median
+height so that all sixteen carry the same number within one. Within a chain
+the flops follow their clock gate, one gate after another, so that
+neighboring links mostly share a leaf of the tree and need few hold buffers
+in shift. The AXI chain holds the register block's flops. The kit's scan flop
+has only an inverted output, so a chain returns its input inverted when its
+length is odd. No chain ends on the first stage of
+a reset synchronizer.
 
 In the RTL the slice ties its ``scan_out`` low. The top wires ``scan_in[i]``
 to the first slice's input, slice to slice, and the last slice to

@@ -6,9 +6,9 @@ reference model of the zone and map-page rules writes directed cases. A
 self-checking testbench at the top level, written from the specification
 independently of the RTL, replays those cases and runs random traffic. Its
 workload run measures the throughput and latency and gives the activity for
-power. Two Murphi models check the protocol and the slice pipeline before the
-slice RTL is written. Netlist simulations, coverage and mutant checks and the
-flow's own checks complete the plan.
+power. Two Murphi models check the protocol and the slice pipeline. Netlist
+simulations, coverage and mutant checks and the flow's own checks complete
+the plan.
 
 
 Reference model
@@ -25,96 +25,87 @@ the flush engine's choice of line free, so a case that lets the engine run
 must leave it only one line to take at each step.
 
 The model writes the directed case files in ``tests/cases/``. They are
-generated files, committed together with the model, and are rebuilt from it.
-Each Murphi counterexample is turned into a case.
+generated files, committed together with the model, and ``make cases`` fails
+when the committed files differ from what the model writes.
 
 
 Directed cases
 --------------
 
-A case is a pair of files, ``NAME.stim.hex`` and ``NAME.expect.hex``, read
-with ``$readmemh``. Each line is one 312-bit word (78 hex digits), and a line
-of all zeros ends the file.
-
-.. list-table:: Stimulus line
-   :header-rows: 1
-   :widths: 18 82
-
-   * - Bits
-     - Field
-   * - [311:304]
-     - Kind
-   * - [303:288]
-     - Idle cycles to wait after the previous line's transfer was accepted,
-       or after the previous wait ended
-   * - [287:0]
-     - Payload
-
-.. list-table:: Stimulus kinds
-   :header-rows: 1
-   :widths: 10 90
-
-   * - Kind
-     - Meaning
-   * - 1
-     - ``host_cmd`` transfer of payload [127:0]
-   * - 2
-     - ``fbe_cpl`` transfer of payload [63:0]
-   * - 3
-     - ``rdp_lkp`` transfer of payload [63:0]
-   * - 4
-     - ``fbe_fill`` transfer of payload [287:0]
-   * - 5
-     - AXI write of [31:0] to address [43:32], all strobes set
-   * - 6
-     - AXI read of address [43:32], whose data is an expected line of kind 4
-   * - 7
-     - Wait until every expected output so far has been seen
-   * - 8
-     - Core reset alone, ``rst_core_n`` low for 8 core cycles, then wait for
-       ``host_cmd_ready``
-   * - 9
-     - AXI reset alone, ``rst_axil_n`` low for 8 AXI cycles
-   * - 10
-     - Both resets for 8 core cycles, then wait for ``host_cmd_ready``
-
-.. list-table:: Expected line
-   :header-rows: 1
-   :widths: 18 82
-
-   * - Bits
-     - Field
-   * - [311:304]
-     - Kind: 1 ``host_resp`` [63:0], 2 ``rdp_res`` [95:0], 3 ``fbe_flush``
-       [287:0], 4 AXI read with ``rresp`` in [33:32] and data in [31:0]
-   * - [303:288]
-     - Zero
-   * - [287:0]
-     - Payload
+A case is a pair of files, ``NAME.stim.hex`` with the stimulus and
+``NAME.expect.hex`` with the outputs that the model predicts, read with
+``$readmemh``. Each line is one 312-bit word: the kind in [311:304], the idle
+count in core cycles in [303:289] (zero on expected lines), a flag in [288]
+that marks a line carrying generation fields, and the payload in [287:0]. A
+wait line (kind 7) holds in its payload the number of expected lines of each
+kind that must have been seen before the replay goes on. The file format, the
+stimulus and expected kinds and the handling of generations are given in
+``tests/cases/README.rst`` (Directed cases: Line layout, Stimulus kinds,
+Expected kinds and Generations).
 
 Outputs are compared in order within each kind. The bench holds every output
 ready high during a replay, and the cases space their requests with idle
 counts and waits so that the order of outcomes is fixed by the ordering rules
 of the interface. Extents outside a flushed page's mask are not compared.
 
-Every run also has to pass at gate level from random and all-ones starts, and
-a zone's generation after the first sweep is then the macro's old word plus
-one, which no case can know. Generation fields in case files are therefore
-relative to each zone's generation after the case's first reset. The bench
-learns a zone's generation before it needs it, bits [3:0] from the first
-lookup result of that zone and all 24 bits from its first flushed page, and
-adds it to every generation field of that zone in stimuli and expected lines.
-A case sends a fill with valid extents only for a zone whose page it has seen
-flushed.
+Every run also has to pass from random macro contents, and a zone's
+generation after the first sweep is then the macro's old word plus one, which
+no case can know. Generation fields in case files are therefore relative to
+each zone's generation right after the case's first sweep, which is 0 in the
+files. The bench learns a zone's base before it needs it, bits [3:0] from the
+first lookup result of that zone and all 24 bits from its first flushed page
+with a mask bit set, and adds it to every generation field of that zone in
+stimuli and expected lines. A case sends a fill only after a wait line that
+counts a flushed page of that zone.
 
-The cases cover basic traffic, a completion that finishes its page, every
-reason to drop a completion, the window limit, the four zones of one set
-contending for page reservations, zone reset and finish, each refusal
-status, a lookup of a page waiting for its acknowledgement, fills with a
-stale header, with no unpinned way and merging into a line, the generation
-wrap after 16 resets, the registers, each reset alone and both together, and
-the flush engine. Appends to one zone three cycles apart, and each
-counterexample from the models, are added as cases too.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Case
+     - Covers
+   * - ``basic``
+     - Appends, completions and every lookup status but miss and retry, in a
+       zone of every slice
+   * - ``page_finish``
+     - Completions out of order until ``dp`` passes the page end and the page
+       is flushed
+   * - ``completion_drops``
+     - Every reason to drop a completion
+   * - ``window_full``
+     - The window limit
+   * - ``reservation_starve``
+     - The four zones of one set contending for page reservations, and the
+       refused-zone record
+   * - ``zone_reset``, ``finish``
+     - Zone reset and finish
+   * - ``bad_opcode``, ``over_capacity``
+     - Statuses 5 and 1
+   * - ``flush_retry``
+     - A lookup of an evicted page waiting for its acknowledgement, then a
+       fill
+   * - ``fill_stale_header``
+     - Write, flush, reset, rewrite and a late fill with a stale header
+   * - ``fill_no_way``
+     - A fill finding every way pinned
+   * - ``fill_merge``
+     - A fill merging into a line, with extents held, new and of another
+       generation
+   * - ``generation_wrap``
+     - Sixteen resets of a zone with data and a late fill whose header bits
+       match
+   * - ``registers``
+     - Register map, field widths, read-only and unmapped addresses,
+       ``ZONE_SHIFT`` in the answers
+   * - ``core_reset``, ``axi_reset``, ``both_resets``
+     - Each reset alone and both together, with a command and register reads
+       in the first cycle after
+   * - ``flush_engine``
+     - The engine's thresholds on an idle slice, including ``FLUSH_LOW`` above
+       ``FLUSH_HIGH``
+
+The interface leaves the flush engine's choice of line free, so a case never
+offers it two lines. Each counterexample from the models is added as a case.
 
 
 Testbench
@@ -143,47 +134,60 @@ together take under 40 seconds.
    * - Run
      - Covers
    * - ``test=workload``
-     - Sustained random traffic on every port to all slices. Saturation of
-       each slice in turn and back-to-back completions to one zone for the
-       rate, uncontended appends for the latency, a phase with a fill for
-       every miss, an idle phase with the clocks running, and the first
-       transfer after it
+     - Full load on every port to all slices with a fill for every miss.
+       Each slice saturated in turn with no fill offered, and back-to-back
+       completions to one zone, for the rate. The same with a fill for every
+       miss, for the record. Sixteen uncontended appends in both issue phases
+       for the latency. An idle phase with the clocks running, and traffic
+       after it
    * - ``test=completions``
-     - Out-of-order, duplicate, late and early completions, ``dp`` moving
-       over runs, window laps and their parity, back-to-back completions to
-       one zone, a completion that finishes its page, and a page passed by a
-       completion in the next one
+     - Completions in order over a whole page, out of order within the
+       window and in reverse over the next lap, duplicates below and above
+       ``dp``, spurious ones (a zone never written, at ``wp``, beyond
+       ``wp``), a conflicting base while the page is pinned, back-to-back
+       completions to two zones of one set, a zone reset after everything is
+       persisted, and ``dp`` after every completion of one lap in a zone of
+       every slice, including the window wrapping onto a hole in the next lap
    * - ``test=refusals``
-     - Window full, page reservations and the refused-zone record in one
-       set, the starving pattern of three zones against one, and the rates of
-       the other slices and of the same slice's completions while a zone is
-       refused
+     - Window full, page reservations and the refused-zone record in one set,
+       the record cleared by finish and by reset, the starving pattern of
+       three zones against one in every slice, and capacity checked after a
+       full zone, a bad offset and before the window
    * - ``test=errors``
-     - Statuses 1 to 5, every reason to drop a completion, extent conflicts,
-       fills with a wrong header and fills finding no unpinned way, SLVERR,
-       writes to read-only registers, and the counters after each
+     - Zone full, bad write offset, busy reset, bad opcodes and finish, a
+       reset that keeps or advances the generation, each check against a zone
+       of every slice, and the counters after them
    * - ``test=lookups``
-     - Every lookup outcome, misses followed by fills, fill merging and the
-       full-generation check of extents, retry on a queued page until its
-       acknowledgement, LRU and victim order
+     - Every lookup outcome, misses followed by fills, a clean and a dirty
+       victim, retry on a queued page until its acknowledgement, a fill with
+       a stale header, sixteen rounds of one zone and a late fill of the
+       first, victim order and fills in three sets of every slice, and a fill
+       finding every way pinned
    * - ``test=resets``
-     - Core reset alone and AXI reset alone in mid-traffic, both together,
-       each followed by an access in the first cycle its port is ready, a core
-       reset with idle dirty slices, readies low through reset and sweep,
-       counters cleared or kept, configuration kept
+     - Core reset with idle dirty slices, core reset alone and AXI reset
+       alone in mid-traffic, scan shift followed by both resets, both resets
+       in mid-traffic, each followed by an access in the first cycle its port
+       is ready, counters cleared or kept and configuration kept or returned
+       to its reset values
    * - ``test=config``
-     - ``ID`` and reset values, byte strobes, unmapped addresses,
-       ``ZONE_SHIFT`` and ``ZONE_CAP`` changed under traffic, and flush
-       thresholds, including ``FLUSH_HIGH`` lowered on an idle dirty slice
+     - Reset values, ``FLUSH_HIGH`` lowered on an idle dirty slice and the
+       engine stopping at ``FLUSH_LOW``, field widths, byte strobes, both
+       channel orders, read-only and unmapped addresses, ``ZONE_SHIFT`` and
+       ``ZONE_CAP`` in the answers from the write response on, and the flush
+       engine competing with traffic
    * - ``test=backpressure``
-     - Random ready on all three streaming outputs, ``fbe_flush`` held low
-       with the flush queue nearly full while completions evict and finish
-       pages, lookups of queued pages, with no page lost and each slice's
-       order kept
+     - Appends to one zone three cycles apart and at other spacings, pairs of
+       transfers taken back to back after an idle spell, ``fbe_flush`` held
+       low with the flush queue full while completions evict and finish
+       pages, lookups of queued pages, random ready on all three streaming
+       outputs, and a zone at its window limit retried while its slice takes
+       back-to-back completions
    * - ``test=cases``
      - Replay of every directed case in ``tests/cases/``
    * - ``test=random``
-     - Mixed random traffic on every port from a seed, checked by the
+     - Constrained random traffic on every port from a seed, with a random
+       configuration, stalls of the three streaming outputs, sets with all
+       four zones busy and, in some seeds, a core reset, checked by the
        scoreboard
 
 Figures
@@ -205,7 +209,7 @@ The workload run prints these lines.
        (Append latency). At most 9
    * - ``FIGURE slice_ops_with_fills_per_kcycle``
      - The same rate with a fill returned for every miss, for the record
-   * - ``FIGURE full_load_start_ns``, ``FIGURE full_load_end_ns``
+   * - ``FIGURE load_start_ns``, ``FIGURE load_end_ns``
      - Window of sustained full load, for power
    * - ``FIGURE idle_start_ns``, ``FIGURE idle_end_ns``
      - Window of idle with clocks running, for the idle power ratio
@@ -214,9 +218,9 @@ The workload run prints these lines.
 Protocol models
 ---------------
 
-The zone and map-page rules are model-checked before the slice RTL is
-written, with two Murphi models that ``make model`` compiles with rumur and
-builds with ``-O2 -mcx16``. Each is kept at the smallest size at which
+The zone and map-page rules and the slice pipeline are model-checked with
+two Murphi models that ``make model`` compiles with rumur and builds with
+``-O2 -mcx16``. Each is kept at the smallest size at which
 requests collide, and is cut down if it runs past five minutes. Idle fields
 are left undefined so that the state count stays small.
 
