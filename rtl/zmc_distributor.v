@@ -1,8 +1,9 @@
 // Zone-hash distributor from the host, read-path and back-end ports to the
 // eight slices. Each port has a two-entry skid buffer, then one central
 // register per slice and one spine register beside the slice, both one entry
-// deep, where the bus is cut down to the slice's fields. Fill pages leave
-// the central register as two beats, and configuration reaches every slice
+// deep, where the bus is cut down to the slice's fields. Fill pages are split
+// into two beats at the east port by one central page register shared by all
+// slices, so only a beat crosses the spine. Configuration reaches every slice
 // through its own spine register.
 module zmc_distributor (
     input  wire            clk_core,
@@ -153,21 +154,40 @@ module zmc_distributor (
     wire [7:0]      central_lkp_valid;
     wire [7:0]      central_lkp_ready;
     wire [8*42-1:0] central_lkp_data;
-    wire [7:0]      central_fill_valid;
-    wire [7:0]      central_fill_last;
-    wire [8*144-1:0] central_fill_data;
-    wire [7:0]      fill_page_ready;
 
     assign cmd_ready = central_cmd_ready[cmd_slice];
     assign cpl_ready = central_cpl_ready[cpl_slice];
     assign lkp_ready = central_lkp_ready[lkp_slice];
-    assign fill_ready = fill_page_ready[fill_slice];
 
     // spine side of the central registers
     wire [7:0] spine_cmd_ready;
     wire [7:0] spine_cpl_ready;
     wire [7:0] spine_lkp_ready;
     wire [7:0] spine_fill_ready;
+
+    // fill pages, split into beats at the east port
+    wire         beat_valid;
+    wire         beat_ready;
+    wire         beat_last;
+    wire [143:0] beat_data;
+    wire [2:0]   beat_slice;
+
+    zmc_spine_split #(.WIDTH(144), .TARGET_WIDTH(3)) u_fill_split (
+        .clk        (clk_core),
+        .reset_n    (reset_n),
+        .scan_en    (scan_en),
+        .in_valid   (fill_valid),
+        .in_ready   (fill_ready),
+        .in_data    (fill_data),
+        .in_target  (fill_slice),
+        .out_valid  (beat_valid),
+        .out_ready  (beat_ready),
+        .out_last   (beat_last),
+        .out_data   (beat_data),
+        .out_target (beat_slice)
+    );
+
+    assign beat_ready = spine_fill_ready[beat_slice];
 
     genvar k;
     generate
@@ -253,27 +273,14 @@ module zmc_distributor (
                 .out_data  (slice_lkp_data[k*42 +: 42])
             );
 
-            // fill, a page in the central register and a beat beside the slice
-            zmc_spine_split #(.WIDTH(144)) u_central_fill (
-                .clk       (clk_core),
-                .reset_n   (reset_n),
-                .scan_en   (scan_en),
-                .in_valid  (fill_valid & (fill_slice == k)),
-                .in_ready  (fill_page_ready[k]),
-                .in_data   (fill_data),
-                .out_valid (central_fill_valid[k]),
-                .out_ready (spine_fill_ready[k]),
-                .out_last  (central_fill_last[k]),
-                .out_data  (central_fill_data[k*144 +: 144])
-            );
-
+            // fill beat
             zmc_spine_hop #(.WIDTH(145)) u_spine_fill (
                 .clk       (clk_core),
                 .reset_n   (reset_n),
                 .scan_en   (scan_en),
-                .in_valid  (central_fill_valid[k]),
+                .in_valid  (beat_valid & (beat_slice == k)),
                 .in_ready  (spine_fill_ready[k]),
-                .in_data   ({central_fill_last[k], central_fill_data[k*144 +: 144]}),
+                .in_data   ({beat_last, beat_data}),
                 .out_valid (slice_fill_valid[k]),
                 .out_ready (slice_fill_ready[k]),
                 .out_data  ({slice_fill_last[k], slice_fill_data[k*144 +: 144]})

@@ -163,6 +163,8 @@ module zmc_map_cache (
     // S2 registers used by the macro controls
     reg        m2_data_write_low;
     reg        m2_data_write_high;
+    reg [5:0]  m2_set;
+    reg [1:0]  m2_way;
     reg [255:0] line_new;
 
     // tag macros, one per way
@@ -451,14 +453,12 @@ module zmc_map_cache (
     reg         m2_valid;
     reg [4:0]   m2_kind;
     reg [7:0]   m2_slot;
-    reg [5:0]   m2_set;
     reg [1:0]   m2_extent;
     reg [5:0]   m2_block;
     reg [34:0]  m2_base;
     reg [23:0]  m2_gen;
     reg         m2_zone_op;
     reg         m2_touch;
-    reg [1:0]   m2_way;
     reg         m2_alloc;
     reg         m2_set_extent;
     reg         m2_check_extent;

@@ -1,7 +1,8 @@
 // Response mergers from the eight slices to the host, read-path and back-end
-// ports. Append responses wait in a spine register beside each slice, which
-// also shifts the rebuilt zone, and an eight-way round-robin arbiter at the
-// west port adds the offset into the LBA. Lookup results and flush beats
+// ports. Append responses wait in a spine register beside each slice and
+// cross the spine as the slice sent them. At the west port each one gets its
+// zone and LBA, and an eight-way round-robin arbiter picks one of them for
+// the host_resp output register. Lookup results and flush beats
 // merge along each row through a stage beside every slice, lookups toward
 // the middle of the north edge and flushes toward the east port, where the
 // two beats of a page are joined and its acceptance is acknowledged to the
@@ -44,7 +45,7 @@ module zmc_merger (
         zone_shift <= cfg_zone_shift;
     end
 
-    // append responses: spine register beside each slice
+    // append responses: spine register beside each slice, zone and LBA at the west port
     wire [7:0]      append_valid;
     wire [7:0]      append_ready;
     wire [8*59-1:0] append_word;
@@ -59,35 +60,29 @@ module zmc_merger (
         for (k = 0; k < 8; k = k + 1) begin : g_append
             localparam [2:0] SLICE = k;
 
-            wire [44:0] aresp;
+            wire [44:0] held;
             wire [7:0]  slot;
             wire [10:0] zone;
-            wire [39:0] zone_base;
-            wire [76:0] held;
             wire [39:0] lba;
 
-            assign aresp = slice_aresp_data[k*45 +: 45];
-            assign slot = aresp[26:19];
-            assign zone = {slot, slot[2:0] ^ slot[5:3] ^ SLICE};
-
-            // The zone is shifted before the spine register and the offset is
-            // added after it, so the long wire to the west port carries only the
-            // addition and the port mux.
-            assign zone_base = {29'b0, zone} << zone_shift;
-
-            zmc_spine_hop #(.WIDTH(77)) u_spine_aresp (
+            zmc_spine_hop #(.WIDTH(45)) u_spine_aresp (
                 .clk       (clk_core),
                 .reset_n   (reset_n),
                 .scan_en   (scan_en),
                 .in_valid  (slice_aresp_valid[k]),
                 .in_ready  (slice_aresp_ready[k]),
-                .in_data   ({aresp[44:27], zone_base, aresp[18:0]}),
+                .in_data   (slice_aresp_data[k*45 +: 45]),
                 .out_valid (append_valid[k]),
                 .out_ready (append_ready[k]),
                 .out_data  (held)
             );
 
-            assign lba = held[58:19] + {22'b0, held[76:59]};
+            // The slice index is the arbiter way, so it needs no wire. Each way
+            // forms its own LBA, which keeps the shift and the add in parallel
+            // with the arbitration.
+            assign slot = held[26:19];
+            assign zone = {slot, slot[2:0] ^ slot[5:3] ^ SLICE};
+            assign lba = ({29'b0, zone} << zone_shift) + {22'b0, held[44:27]};
             assign append_word[k*59 +: 59] = {lba, held[18:0]};
             assign append_ready[k] = append_grant[k] & append_skid_ready;
         end

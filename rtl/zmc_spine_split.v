@@ -1,17 +1,21 @@
-// One-entry page register sent on as two beats, low half first
+// One-entry page register sent on as two beats, low half first, with its
+// target (the slice it goes to) held beside it
 module zmc_spine_split #(
-    parameter WIDTH = 144
+    parameter WIDTH = 144,
+    parameter TARGET_WIDTH = 3
 ) (
-    input  wire               clk,
-    input  wire               reset_n,
-    input  wire               scan_en,
-    input  wire               in_valid,
-    output wire               in_ready,
-    input  wire [2*WIDTH-1:0] in_data,
-    output wire               out_valid,
-    input  wire               out_ready,
-    output wire               out_last,
-    output wire [WIDTH-1:0]   out_data
+    input  wire                    clk,
+    input  wire                    reset_n,
+    input  wire                    scan_en,
+    input  wire                    in_valid,
+    output wire                    in_ready,
+    input  wire [2*WIDTH-1:0]      in_data,
+    input  wire [TARGET_WIDTH-1:0] in_target,
+    output wire                    out_valid,
+    input  wire                    out_ready,
+    output wire                    out_last,
+    output wire [WIDTH-1:0]        out_data,
+    output reg  [TARGET_WIDTH-1:0] out_target
 );
 
     reg               full;
@@ -49,6 +53,7 @@ module zmc_spine_split #(
 
     always @(posedge page_clk) begin
         page <= in_data;
+        out_target <= in_target;
     end
 
 endmodule
