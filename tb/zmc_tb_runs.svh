@@ -387,10 +387,107 @@ task automatic run_completions(output bit claimed);
     s_settle();
     s_lookup(zone, 3, LK_MAPPED, "after zone reset");
     run_steps();
+    dp_scan();
     backend_enabled = 1'b1;
     s_flush_all("completions");
     run_steps();
     claimed = 1'b1;
+endtask
+
+// Lookups whose results are checked together at the end of a phase
+typedef struct {
+    bit [15:0] tag;
+    int        zone;
+    int        block;
+    int        expected;
+} scan_lookup_t;
+
+scan_lookup_t scan_lookups [$];
+
+function automatic void scan_lookup(int zone, int block, int expected);
+    scan_lookup_t entry;
+    push_lookup(zone, block, 0, entry.tag);
+    entry.zone = zone;
+    entry.block = block;
+    entry.expected = expected;
+    scan_lookups.push_back(entry);
+endfunction
+
+// Requests of different ports accepted 16 cycles apart are taken in order
+task automatic scan_gap();
+    wait_inputs_taken();
+    wait_cycles(17);
+endtask
+
+task automatic scan_check(string what);
+    settle(16);
+    foreach (scan_lookups[i]) begin
+        scan_lookup_t entry = scan_lookups[i];
+        `TB_CHECK(lookup_status.exists(entry.tag) && lookup_status[entry.tag] == entry.expected,
+            $sformatf("%s: lookup zone %0d block %0d answered %0d, expected %0d", what, entry.zone, entry.block,
+            lookup_status.exists(entry.tag) ? lookup_status[entry.tag] : -1, entry.expected))
+    end
+    scan_lookups.delete();
+endtask
+
+// Block of the next lap, counted from its start, where the window of each
+// slice wraps onto a hole
+int wrap_points [SLICES] = '{195, 1, 64, 127, 128, 254, 63, 200};
+
+// The durable pointer after every completion of one lap in order, in a zone
+// of every slice at once, then a wrap of the window onto a hole in the
+// next lap
+task automatic dp_scan();
+    int zones [SLICES];
+    for (int slice = 0; slice < SLICES; slice++) begin
+        zones[slice] = zone_at(slice, 180);
+        for (int i = 0; i < 4; i++)
+            s_append(zones[slice], 64);
+    end
+    run_steps();
+    for (int block = 0; block < 256; block++) begin
+        for (int slice = 0; slice < SLICES; slice++)
+            push_cpl(zones[slice], block, address_for(zones[slice], block), 0);
+        scan_gap();
+        for (int slice = 0; slice < SLICES; slice++) begin
+            scan_lookup(zones[slice], block, LK_MAPPED);
+            if (block < 255)
+                scan_lookup(zones[slice], block + 1, LK_INFLIGHT);
+        end
+        scan_gap();
+    end
+    scan_check("completions, durable pointer in order");
+
+    // dp waits at block 511 while the next lap is persisted up to the wrap
+    // point, then its own completion takes it there
+    for (int slice = 0; slice < SLICES; slice++) begin
+        for (int i = 0; i < 4; i++)
+            s_append(zones[slice], 64);
+        s_complete(zones[slice], 256, 255);
+    end
+    s_settle(16);
+    for (int slice = 0; slice < SLICES; slice++) begin
+        for (int i = 0; i < 3; i++)
+            s_append(zones[slice], 64);
+        s_append(zones[slice], 63);
+        s_complete(zones[slice], 512, wrap_points[slice]);
+    end
+    s_settle(16);
+    run_steps();
+    for (int slice = 0; slice < SLICES; slice++)
+        push_cpl(zones[slice], 511, address_for(zones[slice], 511), 0);
+    scan_gap();
+    for (int slice = 0; slice < SLICES; slice++) begin
+        scan_lookup(zones[slice], 511 + wrap_points[slice], LK_MAPPED);
+        scan_lookup(zones[slice], 512 + wrap_points[slice], LK_INFLIGHT);
+    end
+    scan_check("completions, durable pointer across the window's end");
+    for (int slice = 0; slice < SLICES; slice++)
+        s_complete(zones[slice], 512 + wrap_points[slice], 255 - wrap_points[slice]);
+    s_settle();
+    run_steps();
+    for (int slice = 0; slice < SLICES; slice++)
+        expect_pointers(zones[slice], 767, 767, "completions across the window's end");
 endtask
 
 // Refusals: window full, reservations with the starving zone, capacity
@@ -511,11 +608,49 @@ task automatic run_refusals(output bit claimed);
     s_complete(cap_window, 0, 256);
     s_settle();
     s_reg_write(REG_ZONE_CAP, 65536);
+    run_steps();
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+        record_set(slice);
+        run_steps();
+    end
     s_counters("refusals");
     run_steps();
     backend_enabled = 1'b1;
     claimed = 1'b1;
 endtask
+
+// The refused-zone record in set 50 of a slice. Zones 0 and 1 hold two
+// pages each, zone 2 is recorded and zone 3 refused. Once zone 0 is down to
+// one page, zone 2 is admitted past the record and zone 3 is not.
+function automatic void record_set(int slice);
+    int zones [4];
+    for (int way = 0; way < 4; way++)
+        zones[way] = zone_at(slice, way * 64 + 50);
+    for (int i = 0; i < 4; i++) begin
+        s_append(zones[0], 64);
+        s_append(zones[1], 64);
+    end
+    s_complete(zones[0], 0, 252);
+    s_complete(zones[1], 0, 4);
+    s_settle(16);
+    s_append(zones[0], 4);
+    s_append(zones[1], 4);
+    s_append(zones[2], 1, ST_RETRY);
+    s_append(zones[3], 1, ST_RETRY);
+    s_complete(zones[0], 252, 4);
+    s_settle(16);
+    s_append(zones[3], 1, ST_RETRY);
+    s_append(zones[2], 1);
+    s_append(zones[3], 1, ST_RETRY);
+    s_complete(zones[0], 256, 4);
+    s_complete(zones[1], 4, 256);
+    s_complete(zones[2], 0, 1);
+    s_settle(16);
+    s_append(zones[3], 1);
+    s_complete(zones[3], 0, 1);
+    s_settle(16);
+endfunction
 
 // Zone full, bad offset, busy reset, bad opcode, finish
 task automatic run_errors(output bit claimed);
@@ -743,8 +878,143 @@ task automatic run_lookups(output bit claimed);
     backend_enabled = 1'b1;
     s_flush_all("lookups");
     run_steps();
+
+    // Victim order, queued pages and fills in three sets of every slice.
+    // The flush engine writes back the four lines of set 40 and one of set
+    // 42 first, so that they start clean.
+    backend_enabled = 1'b0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+        for (int way = 0; way < 4; way++) begin
+            s_append(way_zone(slice, 40, way), 1);
+            s_complete(way_zone(slice, 40, way), 0, 1);
+        end
+        s_append(way_zone(slice, 42, 1), 1);
+        s_complete(way_zone(slice, 42, 1), 0, 1);
+    end
+    s_settle();
+    s_flush_all("clean lines");
+    run_steps();
+    for (int slice = 0; slice < SLICES; slice++) begin
+        victim_sets(slice);
+        run_steps();
+    end
+    s_counters("victim sets");
+    backend_enabled = 1'b1;
+    s_flush_all("victim sets");
+    run_steps();
     claimed = 1'b1;
 endtask
+
+function automatic int way_zone(int slice, int set, int way);
+    return zone_at(slice, way * 64 + set);
+endfunction
+
+function automatic void victim_sets(int slice);
+    int clean [4];
+    int dirty [4];
+    int pinned [4];
+    int other = zone_at((slice + 1) % SLICES, 250);
+    for (int way = 0; way < 4; way++) begin
+        clean[way] = way_zone(slice, 40, way);
+        dirty[way] = way_zone(slice, 41, way);
+        pinned[way] = way_zone(slice, 42, way);
+    end
+
+    // Dirty unpinned lines, one extent each
+    for (int way = 0; way < 4; way++) begin
+        s_append(dirty[way], 1);
+        s_complete(dirty[way], 0, 1);
+    end
+    s_settle(16);
+
+    // Clean lines used in the order 2, 1, 0, 3. The next page of zone 0
+    // pins its first line and takes the way of line 2.
+    s_lookup(clean[2], 0, LK_MAPPED, "clean line used");
+    s_lookup(clean[1], 0, LK_MAPPED, "clean line used");
+    s_lookup(clean[0], 0, LK_MAPPED, "clean line used");
+    s_lookup(clean[3], 0, LK_MAPPED, "clean line used");
+    for (int i = 0; i < 4; i++)
+        s_append(clean[0], 64);
+    s_complete(clean[0], 256, 1);
+    s_settle(16);
+    s_lookup(clean[2], 0, LK_MISS, "least recently used clean line evicted");
+    s_lookup(clean[3], 0, LK_MAPPED, "clean line kept");
+    s_lookup(clean[1], 0, LK_MAPPED, "clean line kept");
+
+    // Dirty lines used in the order 3, 0, 1, 2, and the next page of zone
+    // 2. Line 3 is evicted into a stopped flush port and answers retry
+    // until its page is taken.
+    s_lookup(dirty[3], 0, LK_MAPPED, "dirty line used");
+    s_lookup(dirty[0], 0, LK_MAPPED, "dirty line used");
+    s_lookup(dirty[1], 0, LK_MAPPED, "dirty line used");
+    s_lookup(dirty[2], 0, LK_MAPPED, "dirty line used");
+    s_flush_ready(1'b1);
+    s_mark();
+    for (int i = 0; i < 4; i++)
+        s_append(dirty[2], 64);
+    s_complete(dirty[2], 256, 1);
+    s_settle(16);
+    s_lookup(dirty[3], 0, LK_RETRY, "least recently used dirty line in the flush queue");
+    s_lookup(clean[2], 0, LK_MISS, "same page of another zone while a page is queued");
+    s_lookup(dirty[1], 0, LK_MAPPED, "dirty line kept");
+    s_lookup(dirty[0], 0, LK_MAPPED, "dirty line kept");
+    s_expect_flushes(0, "flush port stopped");
+    s_flush_ready(1'b0);
+    s_wait_flushes(1, "evicted dirty line");
+    s_wait(2 * ACK_CYCLES);
+    s_lookup(dirty[3], 0, LK_MISS, "evicted dirty line written back");
+
+    // Both evicted pages filled back to back, then a fill that changes
+    // nothing for the next slice. They evict the older of the two lines
+    // left unpinned in each set, clean line 3 and dirty line 1.
+    s_count_mark(REG_FILL_DROPPED);
+    s_fill_store(clean[2], 0);
+    s_fill_store(dirty[3], 0);
+    s_fill(store_page(other, 5, zone_gen[other][3:0]));
+    s_settle(16);
+    s_wait(2 * ACK_CYCLES);
+    s_count_expect(REG_FILL_DROPPED, 0, "fills taken into victims");
+    s_lookup(clean[3], 0, LK_MISS, "clean line evicted by a fill");
+    s_lookup(dirty[1], 0, LK_MISS, "dirty line evicted by a fill");
+    s_lookup(clean[2], 0, LK_MAPPED, "filled back");
+    s_lookup(dirty[3], 0, LK_MAPPED, "filled back");
+    s_lookup(clean[1], 0, LK_MAPPED, "clean line kept");
+    s_lookup(dirty[0], 0, LK_MAPPED, "dirty line kept");
+
+    // Set 42: every way pinned when the fill comes, the last line pinned by
+    // a completion in extent 2 alone
+    s_append(pinned[3], 64);
+    s_complete(pinned[3], 1, 1);
+    for (int i = 0; i < 4; i++)
+        s_append(pinned[2], 64);
+    s_complete(pinned[2], 0, 2);
+    s_settle(16);
+    s_append(pinned[2], 2);
+    s_complete(pinned[2], 257, 1);
+    for (int i = 0; i < 4; i++)
+        s_append(pinned[0], 64);
+    s_complete(pinned[0], 130, 1);
+    s_settle(16);
+    s_count_mark(REG_FILL_DROPPED);
+    s_fill_store(pinned[1], 0);
+    s_settle(16);
+    s_count_expect(REG_FILL_DROPPED, 1, "fill with every way pinned");
+    s_lookup(pinned[1], 0, LK_MISS, "fill with every way pinned");
+
+    // Everything persisted, then the same fill finds a way
+    s_complete(clean[0], 1, 255);
+    s_complete(dirty[2], 1, 255);
+    s_complete(pinned[3], 0, 1);
+    s_complete(pinned[3], 2, 62);
+    s_complete(pinned[2], 2, 255);
+    s_complete(pinned[0], 0, 130);
+    s_complete(pinned[0], 131, 125);
+    s_settle(32);
+    s_fill_store(pinned[1], 0);
+    s_settle(16);
+    s_count_expect(REG_FILL_DROPPED, 1, "fill once the lines are unpinned");
+    s_lookup(pinned[1], 0, LK_MAPPED, "fill once the lines are unpinned");
+endfunction
 
 // Program every configuration register away from its reset value
 task automatic config_nondefault(int shift, int cap);
@@ -1154,6 +1424,23 @@ task automatic run_config(output bit claimed);
     s_counters("config");
     run_steps();
     backend_enabled = 1'b1;
+
+    // The flush engine competing with traffic for issue slots, and lookups
+    // below dp reading the lines it writes back
+    s_reg_write(REG_FLUSH_LOW, 0);
+    s_reg_write(REG_FLUSH_HIGH, 1);
+    run_steps();
+    start_random_traffic(1'b0);
+    traffic_lookup_below = 1'b1;
+    wait_cycles(2000);
+    traffic_on = 1'b0;
+    traffic_lookup_below = 1'b0;
+    traffic_defaults();
+    s_drain();
+    s_reg_write(REG_FLUSH_HIGH, 192);
+    s_reg_write(REG_FLUSH_LOW, 128);
+    s_counters("flush engine in traffic");
+    run_steps();
     s_flush_all("config");
     run_steps();
     claimed = 1'b1;

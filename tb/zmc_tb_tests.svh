@@ -98,6 +98,8 @@ localparam int SK_LEARN = 18;
 localparam int SK_DRAIN = 19;
 localparam int SK_FLUSH_ALL = 20;
 localparam int SK_CONFIG = 21;
+localparam int SK_COUNT_MARK = 22;
+localparam int SK_COUNT_EXPECT = 23;
 
 typedef struct {
     int id;
@@ -218,6 +220,15 @@ function automatic void s_config(string what);
     s_push(SK_CONFIG, 0, 0, 0, 0, 0, -1, -1, what);
 endfunction
 
+// A counter read as a mark, and a later read that must be the mark plus delta
+function automatic void s_count_mark(int address);
+    s_push(SK_COUNT_MARK, 0, 0, address, 0, 0, -1, -1, "");
+endfunction
+
+function automatic void s_count_expect(int address, int delta, string what);
+    s_push(SK_COUNT_EXPECT, 0, 0, address, delta, 0, -1, -1, what);
+endfunction
+
 // The test thread waits here for its queued steps
 task automatic run_steps();
     do
@@ -288,6 +299,22 @@ function automatic void step_axi_done(step_t step, int id, string label);
         reg_written(step.first, step.count, resp);
 endfunction
 
+bit [31:0] count_marks [int];
+
+function automatic void step_count_done(step_t step, int id, string label);
+    bit [31:0] data;
+    int resp;
+    axi_take(id, data, resp);
+    `TB_CHECK(resp == 0, $sformatf("%s %s: read of %h answered %0d", test_name, label, step.first, resp))
+    if (step.kind == SK_COUNT_MARK) begin
+        count_marks[step.first] = data;
+    end else begin
+        `TB_CHECK(data == count_marks[step.first] + 32'(step.count), $sformatf(
+            "%s %s: register %h moved by %0d, expected %0d", test_name, label, step.first,
+            data - count_marks[step.first], step.count))
+    end
+endfunction
+
 // The step engine
 initial begin
     forever begin
@@ -356,6 +383,11 @@ initial begin
                 id = axi_submit(1'b0, step.first, '0, '0, 0);
                 axi_wait(id);
                 step_axi_done(step, id, label);
+            end
+            SK_COUNT_MARK, SK_COUNT_EXPECT: begin
+                id = axi_submit(1'b0, step.first, '0, '0, 0);
+                axi_wait(id);
+                step_count_done(step, id, label);
             end
             SK_COUNTERS:
                 check_counters({test_name, " ", label});
