@@ -37,8 +37,7 @@ endef
 # links and inputs in its own folder, so it runs in the real folder of
 # OUT_DIR with copies of its inputs one level below. A netlist with scan
 # chains (SCAN not empty) is compared with scan_en held low and without
-# scan_out, which the RTL ties low; hardened blocks then have their scan pins
-# cut in both designs, since the chains reach them only after synthesis.
+# scan_out, which the RTL ties low.
 # $(call prove_equal,TOP,OUT_DIR,SOURCE_LIST,LIBERTY_LIST,NETLIST,STAGES,CLOCKS,BLACK_BOXES,SCAN)
 define prove_equal
 	@mkdir -p $(dir $(2))
@@ -51,7 +50,6 @@ define prove_equal
 	    $(foreach box,$(8),--blackbox $(box)) $(if $(9),--remove-port scan_out) --threads $(TOOL_THREADS) \
 	    -o $(2)/in/ref.v --findings $(2)/in/ref.findings $(shell cat $(3)) > $(2)/ref.log 2>&1 \
 	    || { tail -n 30 $(2)/ref.log; exit 1; }; \
-	  $(if $(and $(8),$(9)),$(foreach box,$(8),python3 checks/cut_box_scan.py $(box) $(2)/in/ref.v $(2)/in/netlist.v || exit 1;)) \
 	  { echo "input_paths:"; \
 	    echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	    echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
