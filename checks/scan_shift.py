@@ -19,14 +19,14 @@ def fail(message):
 
 
 def read_chains(report):
-    """Chain number -> (flop count, last field) from the flow's chain report."""
+    """Chain number -> (flop count, first link) from the flow's chain report."""
     chains = {}
     with open(report) as lines:
         for line in lines:
             fields = line.split()
             if len(fields) < 3 or fields[0] != "chain":
                 continue
-            chains[int(fields[1])] = (int(fields[2]), fields[-1])
+            chains[int(fields[1])] = (int(fields[2]), fields[3] if len(fields) > 3 else "")
     return chains
 
 
@@ -38,18 +38,19 @@ def chain_lengths(level, top_report, slice_report):
     if level == "zmc_slice":
         return slice_lengths, {"zmc_slice": sum(slice_lengths)}
 
-    # Core chain i passes its spine flops, then chain i mod 8 of four slices,
-    # from slice 0 or slice 4 on. The clk_axil chain is spine flops alone.
+    # Core chain i passes chain i mod 8 of four slices, slices 0 to 3 or 4 to
+    # 7, and then its spine flops, which the report lists after the last
+    # slice's scan output. The clk_axil chain is spine flops alone.
     top_chains = read_chains(top_report)
     if sorted(top_chains) != list(range(TOP_CORE_CHAINS + 1)):
         fail(f"{top_report} lists chains {sorted(top_chains)}")
     lengths = []
     for chain in range(TOP_CORE_CHAINS):
-        spine, entry = top_chains[chain]
-        first_slice = 0 if chain < SLICE_CHAINS else SLICES_PER_CHAIN
-        expected_entry = f"u_slice{first_slice}/scan_in[{chain % SLICE_CHAINS}]"
-        if entry != expected_entry:
-            fail(f"top chain {chain} enters {entry}, not {expected_entry}")
+        spine, start = top_chains[chain]
+        last_slice = SLICES_PER_CHAIN - 1 if chain < SLICE_CHAINS else 2 * SLICES_PER_CHAIN - 1
+        expected_start = f"u_slice{last_slice}/scan_out[{chain % SLICE_CHAINS}]"
+        if start != expected_start:
+            fail(f"top chain {chain} leaves the slices at {start}, not {expected_start}")
         lengths.append(spine + SLICES_PER_CHAIN * slice_lengths[chain % SLICE_CHAINS])
     lengths.append(top_chains[TOP_CORE_CHAINS][0])
     spine_flops = sum(count for count, _ in top_chains.values())

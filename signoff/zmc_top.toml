@@ -35,7 +35,7 @@ model = ["macros/fakeram7_64x28.v"]
 [[macro]]
 name = "zmc_slice"
 lef = "build/zmc_slice/abstract/zmc_slice.lef"
-gds = "build/zmc_slice/flow/final.gds"
+gds = "build/zmc_slice/6_final.gds"
 lib = { slow = "build/zmc_slice/abstract/zmc_slice_slow.lib", typical = "build/zmc_slice/abstract/zmc_slice_typical.lib", fast = "build/zmc_slice/abstract/zmc_slice_fast.lib" }
 
 [[inserted]]
@@ -50,12 +50,6 @@ scheme = "synchroniser"
 from = ["rst_core_n", "rst_axil_n"]
 modes = ["func"]
 reason = "Each reset pin is asynchronous and is sampled by its own two-flop synchronizer, whose output is used as a synchronous reset."
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_axil_n"]
-modes = ["shift"]
-reason = "The tester holds both resets inactive while shifting, and the synchronizer flops are ordinary links of their chains."
 
 # Port budgets in shift, as in the functional mode
 [[timing.port]]

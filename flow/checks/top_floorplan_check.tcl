@@ -331,8 +331,8 @@ foreach chain [lsort -integer [concat [lsearch -all -inline -not [lmap term [$bl
             break
         }
         dict set scan_flops $name 1
-        if {[llength $passed] > 0} {
-            lappend broken "$name after a slice"
+        if {[llength $passed] < [llength $expected_slices]} {
+            lappend broken "$name before the last slice"
         }
         if {[root_port [$inst findITerm CLK]] ne $domain} {
             lappend broken "$name on [root_port [$inst findITerm CLK]]"

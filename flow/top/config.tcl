@@ -56,8 +56,8 @@ set tap_distance 20
 # the channel's width.
 set test_port_span 10.0
 
-# Scan: 16 core chains, each through spine flops and then the eight chains of
-# a row's first slice, and one clk_axil chain after them
+# Scan: 16 core chains, each through one chain of each slice in a row and
+# then through spine flops, and one clk_axil chain after them
 set scan_chains 16
 set slice_chains 8
 set scan_enable scan_en

@@ -55,17 +55,31 @@ proc location {inst} {
     list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]
 }
 
-# Columns 2 um wide, taken from east to west, and walked down and up in turn
-proc snake_order {flops} {
+# Columns 2 um wide, taken from the side of the given corner ({east north},
+# {west south} and so on), and walked away from its edge and back in turn
+proc snake_order {flops corner} {
+    lassign $corner side edge
+    set xs [lmap entry $flops {lindex $entry 1}]
+    set east [tcl::mathfunc::max {*}$xs]
+    set west [tcl::mathfunc::min {*}$xs]
     set keyed {}
-    set east [tcl::mathfunc::max {*}[lmap entry $flops {lindex $entry 1}]]
     foreach entry $flops {
         lassign $entry inst x y
-        set column [expr {int(($east - $x) / 2.0)}]
-        set along [expr {$column % 2 ? $y : -$y}]
+        set column [expr {int(($side eq "east" ? $east - $x : $x - $west) / 2.0)}]
+        set away [expr {$edge eq "north" ? -$y : $y}]
+        set along [expr {$column % 2 ? -$away : $away}]
         lappend keyed [list $column $along $inst]
     }
     lmap entry [lsort -index 0 -integer [lsort -index 1 -real $keyed]] {lindex $entry 2}
+}
+
+# The corner of a set of flops nearer a point
+proc corner_towards {flops x y} {
+    set xs [lmap entry $flops {lindex $entry 1}]
+    set ys [lmap entry $flops {lindex $entry 2}]
+    set middle_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+    set middle_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+    list [expr {$x > $middle_x ? "east" : "west"}] [expr {$y > $middle_y ? "north" : "south"}]
 }
 
 # The clock gate that drives a flop's clock pin, or the clock port
@@ -82,8 +96,8 @@ proc clock_group {inst} {
 # Flops that share a clock gate follow each other, so that consecutive links
 # of a chain mostly share a leaf of the clock tree and need no hold buffer in
 # shift. The groups are walked in the snake order of their centres, and each
-# group in its own snake order.
-proc chain_order {flops} {
+# group in its own snake order, all from the same corner.
+proc chain_order {flops corner} {
     set groups {}
     foreach entry $flops {
         dict lappend groups [clock_group [lindex $entry 0]] $entry
@@ -95,8 +109,8 @@ proc chain_order {flops} {
         lappend centres [list $group $x $y]
     }
     set order {}
-    foreach group [snake_order $centres] {
-        lappend order {*}[snake_order [dict get $groups $group]]
+    foreach group [snake_order $centres $corner] {
+        lappend order {*}[snake_order [dict get $groups $group] $corner]
     }
     return $order
 }
@@ -121,6 +135,31 @@ proc thread_chain {net order} {
     return $net
 }
 
+# The last flop drives the scan output's net, or the port moves onto the
+# flop's own output net where logic already uses it.
+proc end_chain {out_term inst} {
+    set port_net [$out_term getNet]
+    set output [$inst findITerm QN]
+    if {[$output getNet] eq "NULL"} {
+        $output connect $port_net
+        return
+    }
+    $out_term disconnect
+    $out_term connect [$output getNet]
+    if {[llength [$port_net getITerms]] == 0 && [llength [$port_net getBTerms]] == 0} {
+        odb::dbNet_destroy $port_net
+    }
+}
+
+# No chain ends on a reset synchronizer's first stage, which must feed its
+# second stage and nothing else. The last two links swap instead.
+proc clear_of_synchronizer {order} {
+    if {[string match *reset_sync*stage1* [[lindex $order end] getName]]} {
+        set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+    }
+    return $order
+}
+
 set core_flops {}
 set axil_flops {}
 foreach inst [$block getInsts] {
@@ -133,11 +172,13 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Core chains 0 to 7 run through the northern half of the spine flops and
-# then into slice 0; chains 8 to 15 through the southern half and into slice
-# 4. The halves are of equal count, and each is cut into strips of equal
-# count from west to east, so all sixteen chains are within a flop of each
-# other.
+# Core chains 0 to 7 run from their scan inputs through slices 0 to 3, as the
+# RTL wires them, and then through the northern half of the spine flops to
+# their scan outputs; chains 8 to 15 through slices 4 to 7 and the southern
+# half. The slices' scan inputs thus keep the RTL's drivers, and only the
+# scan outputs are rewired. The halves are of equal count, and each is cut
+# into strips of equal count from west to east, so all sixteen chains are
+# within a flop of each other.
 set core_flops [lsort -real -decreasing -index 2 $core_flops]
 set north_count [expr {[llength $core_flops] / 2}]
 set halves [list [lrange $core_flops 0 [expr {$north_count - 1}]] [lrange $core_flops $north_count end]]
@@ -148,51 +189,56 @@ foreach half $halves first_chain [list 0 $slice_chains] {
     for {set strip 0} {$strip < $slice_chains} {incr strip} {
         set chain [expr {$first_chain + $strip}]
         set flops [lrange $half [expr {$strip * $count / $slice_chains}] [expr {($strip + 1) * $count / $slice_chains - 1}]]
-        set order [chain_order $flops]
 
-        # The scan input's net reaches the first slice of the row; the spine
-        # flops go in between.
-        set port_net [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
-        set slice_input {}
-        foreach iterm [$port_net getITerms] {
-            if {[[[$iterm getInst] getMaster] getName] eq $slice_master} {
-                lappend slice_input $iterm
+        # The last slice of the row drives the scan output's net. Its pin gets
+        # a net of its own, and the strip is walked from its corner nearer
+        # that pin.
+        set out_term [$block findBTerm "$scan_out_port\[$chain\]"]
+        set slice_output {}
+        foreach iterm [[$out_term getNet] getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] ne $slice_master} {
+                error "$scan_out_port\[$chain\] reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
             }
+            lappend slice_output $iterm
         }
-        if {[llength $slice_input] != 1} {
-            error "$scan_in_port\[$chain\] reaches [llength $slice_input] slice pins"
+        if {[llength $slice_output] != 1} {
+            error "$scan_out_port\[$chain\] reaches [llength $slice_output] slice pins"
         }
-        set slice_input [lindex $slice_input 0]
-        $slice_input disconnect
-        $slice_input connect [thread_chain $port_net $order]
-        puts $chain_file "chain $chain [llength $order] [join [lmap inst $order {$inst getName}]] [[$slice_input getInst] getName]/[[$slice_input getMTerm] getName]"
+        set slice_output [lindex $slice_output 0]
+        set slice_pin [[$slice_output getInst] getName]/[[$slice_output getMTerm] getName]
+        if {[[$slice_output getMTerm] getName] ne "$scan_out_port\[[expr {$chain % $slice_chains}]\]"} {
+            error "$scan_out_port\[$chain\] is driven by $slice_pin"
+        }
+        $slice_output disconnect
+        set segment_net [odb::dbNet_create $block [string map {/ _ \[ _ \] {}} $slice_pin]]
+        $slice_output connect $segment_net
+
+        set box [$slice_output getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set order [clear_of_synchronizer [chain_order $flops [corner_towards $flops $pin_x $pin_y]]]
+        thread_chain $segment_net $order
+        end_chain $out_term [lindex $order end]
+        puts $chain_file "chain $chain [llength $order] $slice_pin [join [lmap inst $order {$inst getName}]]"
     }
 }
 
 # The clk_axil chain, the last one, replaces the buffer from its scan input to
-# its scan output. It must not end on a reset synchronizer's first stage.
+# its scan output. Its flops are walked from the north-east.
 set axil_chain $scan_chains
 set out_term [$block findBTerm "$scan_out_port\[$axil_chain\]"]
-set old_net [$out_term getNet]
-$out_term disconnect
-foreach iterm [$old_net getITerms] {
+foreach iterm [[$out_term getNet] getITerms] {
     set inst [$iterm getInst]
     if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
         error "$scan_out_port\[$axil_chain\] is driven by [[$inst getMaster] getName]"
     }
     odb::dbInst_destroy $inst
 }
-if {[llength [$old_net getBTerms]] == 0} {
-    odb::dbNet_destroy $old_net
-}
 
-set order [snake_order $axil_flops]
-if {[string match *reset_sync*stage1* [[lindex $order end] getName]]} {
-    set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
-}
+set order [clear_of_synchronizer [snake_order $axil_flops {east north}]]
 set in_net [[$block findBTerm "$scan_in_port\[$axil_chain\]"] getNet]
 thread_chain $in_net $order
-$out_term connect [output_net [lindex $order end]]
+end_chain $out_term [lindex $order end]
 puts $chain_file "chain $axil_chain [llength $order] [join [lmap inst $order {$inst getName}]]"
 close $chain_file
 puts "scan: [llength $core_flops] core flops in $scan_chains chains, [llength $axil_flops] clk_axil flops in chain $axil_chain"
