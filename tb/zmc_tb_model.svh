@@ -366,6 +366,15 @@ function automatic void model_core_reset();
     exp_lookup_miss = 0;
 endfunction
 
+// A scan shift writes the macros at random too, so every zone's generation
+// is unknown again after it.
+function automatic void model_forget_generations();
+    for (int zone = 0; zone < ZONES; zone++) begin
+        gen_known4[zone]  = 1'b0;
+        gen_known24[zone] = 1'b0;
+    end
+endfunction
+
 function automatic void model_power_up();
     for (int zone = 0; zone < ZONES; zone++) begin
         zone_gen[zone]    = '0;

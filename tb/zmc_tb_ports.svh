@@ -39,7 +39,13 @@ int     axil_epoch = 0;
 // the synchronizer passes it on.
 localparam int RESET_GRACE = 5;
 
+// Scan shift leaves every flop at random, so outputs mean nothing from the
+// start of a shift until both resets have ended; output readies stay low.
+bit scan_garbage = 1'b0;
+
 function automatic bit core_outputs_excused();
+    if (scan_garbage)
+        return 1'b1;
     return core_in_reset ? (cycle < core_assert_cycle + RESET_GRACE) : 1'b0;
 endfunction
 
@@ -169,9 +175,9 @@ bit  result_ready_low = 1'b0;
 bit  flush_ready_low = 1'b0;
 
 always @(posedge clk_core) begin
-    host_resp_ready <= !resp_ready_low && stream_range(RS_READY, 0, 99) < resp_ready_percent;
-    rdp_res_ready <= !result_ready_low && stream_range(RS_READY, 0, 99) < result_ready_percent;
-    fbe_flush_ready <= !flush_ready_low && stream_range(RS_READY, 0, 99) < flush_ready_percent;
+    host_resp_ready <= !scan_garbage && !resp_ready_low && stream_range(RS_READY, 0, 99) < resp_ready_percent;
+    rdp_res_ready <= !scan_garbage && !result_ready_low && stream_range(RS_READY, 0, 99) < result_ready_percent;
+    fbe_flush_ready <= !scan_garbage && !flush_ready_low && stream_range(RS_READY, 0, 99) < flush_ready_percent;
 end
 
 // Output monitors
@@ -402,7 +408,15 @@ bit  held_r_valid = 1'b0;
 bit  [33:0] held_r;
 
 always @(posedge clk_axil) begin
-    if (axil_in_reset) begin
+    if (scan_garbage) begin
+        axil_aw_count = 0;
+        axil_w_count = 0;
+        axil_b_count = 0;
+        axil_ar_count = 0;
+        axil_r_count = 0;
+        held_b_valid = 1'b0;
+        held_r_valid = 1'b0;
+    end else if (axil_in_reset) begin
         axil_aw_count = 0;
         axil_w_count = 0;
         axil_b_count = 0;

@@ -1234,11 +1234,14 @@ task automatic run_resets(output bit claimed);
     claimed = 1'b1;
 endtask
 
-// Shift at 10 ns with scan_en high. The RTL holds no scan cells, so this
-// exercises only the clock gates' test enable and the change of clocks.
+// Shift at 10 ns with scan_en high. The RTL holds no scan cells, so there
+// this exercises only the clock gates' test enable and the change of
+// clocks; in a stitched netlist every flop shifts.
 task automatic scan_shift(int cycles);
     shift_clocks = 1'b1;
     between_edges();
+    scan_garbage = 1'b1;
+    model_forget_generations();
     scan_en = 1'b1;
     repeat (cycles) begin
         between_edges();
@@ -1272,6 +1275,7 @@ task automatic both_resets_release();
     core_release_cycle = cycle;
     axil_release_cycle = cycle;
     check_sweep = 1'b1;
+    scan_garbage = 1'b0;
 endtask
 
 int ro_registers [] = '{REG_ID, REG_STATUS, REG_CMD_OK, REG_CMD_RETRY, REG_CPL_DROPPED, REG_CONFLICT,
