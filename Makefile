@@ -51,6 +51,8 @@ PLACED_DEF_zmc_top ?= $(BUILD)/zmc_top/4_place.def
 FLOW_CI_STEPS ?=
 CI_EXTRA_STEPS ?=
 SIGNOFF_CORES ?= $(TOOL_THREADS)
+# --record renews runs/signoff.csv (make signoff SIGNOFF_RECORD=--record)
+SIGNOFF_RECORD ?=
 
 .PHONY: all lint synth-slice synth-top equiv-slice equiv-top signoff-ci early ci signoff FORCE
 all: lint synth-slice synth-top
@@ -147,7 +149,7 @@ signoff: $(addprefix signoff-,$(LEVELS)) $(SIGNOFF_SCRIPTS)
 signoff-zmc_top: signoff-zmc_slice
 
 signoff-%: $$(FINAL_$$*) FORCE
-	signoff run signoff/$*.toml --out $(BUILD)/signoff/$* -j $(SIGNOFF_CORES)
+	signoff run signoff/$*.toml --out $(BUILD)/signoff/$* -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
 FORCE:
 

@@ -62,3 +62,23 @@ four-state:
 	  || { grep -iE 'error|fatal|FOUR-STATE' $(FOUR_STATE_DIR)/run.log | head -n 40; echo "FAIL four-state, see $(FOUR_STATE_DIR)/run.log"; exit 1; }
 	grep -E '^(host_cmd_ready|AXI|append|lookup)|FOUR-STATE PASS' $(FOUR_STATE_DIR)/run.log
 	grep -q 'FOUR-STATE PASS' $(FOUR_STATE_DIR)/run.log
+
+# Idle against full-load standard-cell power: the sign-off's power check over
+# the workload's load and idle windows, for each level
+SIGNOFF_SCRIPTS += idle-power ir-sum
+POWER_RUNS := $(BUILD)/signoff_power
+
+.PHONY: idle-power ir-sum
+idle-power: $(foreach level,$(LEVELS),$(foreach phase,load idle,$(POWER_RUNS)/$(level)_$(phase)/report.json))
+	@status=0; \
+	for level in $(LEVELS); do \
+	  python3 checks/idle_power.py --level $$level --load $(POWER_RUNS)/$${level}_load --idle $(POWER_RUNS)/$${level}_idle || status=1; \
+	done; exit $$status
+
+$(POWER_RUNS)/%/report.json: FORCE
+	level=$(word 1,$(subst _, ,$*))_$(word 2,$(subst _, ,$*)); phase=$(lastword $(subst _, ,$*)); \
+	signoff run signoff/$$level.toml --only power -D phase=$$phase --out $(@D) -j $(SIGNOFF_CORES)
+
+# IR drop of a slice and the top together, from the whole sign-off runs
+ir-sum: $(addprefix signoff-,$(LEVELS))
+	python3 checks/ir_sum.py --slice $(BUILD)/signoff/zmc_slice/report.json --top $(BUILD)/signoff/zmc_top/report.json

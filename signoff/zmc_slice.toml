@@ -146,3 +146,12 @@ load_ff = 10
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+[vars]
+phase = "load"
+
+# Power over one phase of the workload run: full load by default, idle with -D phase=idle
+[power]
+workload = "test=workload"
+from_ns = "${phase}_start_ns"
+to_ns = "${phase}_end_ns"

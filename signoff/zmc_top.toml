@@ -1,5 +1,5 @@
 # Top level: spine logic and eight slices
-include = "signoff/zmc_top.limits.toml"
+include = ["signoff/zmc_top.limits.toml", "signoff/zmc_top_bumps.toml"]
 design = "design.json"
 
 # clk_axil is clk_core divided by two outside, with rising edges aligned
@@ -182,3 +182,12 @@ names = [
     "rdp_res_data[94]", "rdp_res_data[95]",
 ]
 reason = "Zero fields of the append response and of the lookup result."
+
+[vars]
+phase = "load"
+
+# Power over one phase of the workload run: full load by default, idle with -D phase=idle
+[power]
+workload = "test=workload"
+from_ns = "${phase}_start_ns"
+to_ns = "${phase}_end_ns"
