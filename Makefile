@@ -51,6 +51,7 @@ PLACED_DEF_zmc_top ?= $(BUILD)/zmc_top/4_place.def
 FLOW_CI_STEPS ?=
 CI_EXTRA_STEPS ?=
 SIGNOFF_CORES ?= $(TOOL_THREADS)
+SIGNOFF_CI_CORES ?= 6
 # --record renews runs/signoff.csv (make signoff SIGNOFF_RECORD=--record)
 SIGNOFF_RECORD ?=
 
@@ -111,10 +112,13 @@ $(BUILD)/%/equiv/status.txt: $(BUILD)/%/equiv.sha256
 	$(call prove_equal,$*,$(@D),$(BUILD)/$*/synth/sources.f,$(BUILD)/$*/synth/liberty.f,$(LAST_NETLIST_$*),$(BUILD)/$*/synth/stages,$(CLOCKS_$*),$(BOXES_$*),$(EQUIV_SCAN_$*))
 
 # Sign-off checks that need only the sources
-signoff-ci: $(addprefix signoff-ci-,$(LEVELS))
+# Both levels side by side: mutants take most of the time.
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
+signoff-ci:
+	$(MAKE) --no-print-directory -j 2 $(addprefix signoff-ci-,$(LEVELS))
 
 signoff-ci-%: FORCE
-	signoff run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff_ci/$* -j $(TOOL_THREADS)
+	signoff run signoff/$*.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff_ci/$* -j $(SIGNOFF_CI_CORES)
 
 # Constraints and taps before routing: the placed DEF where the flow has made one
 early_input = $(or $(wildcard $(PLACED_DEF_$(1))),$(BUILD)/$(1)/synth/synth.v)
@@ -125,7 +129,8 @@ early-%: $$(call early_input,$$*) FORCE
 	signoff run signoff/$*.toml --early $(call early_input,$*) --out $(BUILD)/signoff_early/$* -j $(TOOL_THREADS)
 
 # Continuous integration: every step runs, and the count of misses decides
-CI_STEPS := lint model-test signoff-ci synth-slice synth-top $(CI_EXTRA_STEPS) $(FLOW_CI_STEPS) equiv-slice equiv-top early
+CI_STEPS := lint model-test cases four-state signoff-ci synth-slice synth-top $(CI_EXTRA_STEPS) $(FLOW_CI_STEPS) \
+  equiv-slice equiv-top early scan-slice scan-top slvt
 
 ci:
 	@passed=0; failed=0; missed=""; \

@@ -140,3 +140,6 @@ FORCE:
 
 # The top level
 include flow/top.mk
+
+# Hand-off of both levels
+include flow/handoff.mk

@@ -89,6 +89,32 @@ $(TOP_BUILD)/flow/final.def $(TOP_BUILD)/flow/final.gds:
 	mkdir -p $(@D)
 	ln -sfn ../$(notdir $<) $@
 
+# Abstract and timing views of the top for the chip, one session each, from
+# the routed database. Their stamp sums the database and its parasitics
+# themselves, so the views are redone whenever the layout's content changes.
+TOP_VIEWS       := $(TOP_BUILD)/views
+TOP_VIEW_FILES  := $(TOP_VIEWS)/zmc_top.lef $(foreach corner,slow fast typical,$(TOP_VIEWS)/zmc_top_$(corner).lib)
+TOP_VIEW_INPUTS := $(sort $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(TOP_SHARED) flow/top/views.tcl \
+                     $(SLICE_ABSTRACT)/zmc_slice.lef \
+                     $(foreach corner,slow fast typical,$(SLICE_ABSTRACT)/zmc_slice_$(corner).lib))
+
+.PHONY: top-views
+top-views: $(TOP_VIEW_FILES)
+
+$(TOP_VIEWS)/inputs.sha256: $(TOP_VIEW_INPUTS) FORCE
+	$(call update_stamp,$(TOP_VIEW_INPUTS),$(TOOL_VERSIONS) hooks $(TOP_HOOKS))
+
+top_view_of = $(if $(filter %.lef,$(1)),lef,$(patsubst zmc_top_%.lib,%,$(notdir $(1))))
+$(TOP_VIEW_FILES): TOOL_THREADS = $(TOP_THREADS)
+$(TOP_VIEW_FILES): export SLICE_ABSTRACT := $(SLICE_ABSTRACT)
+$(TOP_VIEW_FILES): export FLOW_TOOL_HOOKS := $(TOP_HOOKS)
+$(TOP_VIEW_FILES): $(TOP_VIEWS)/inputs.sha256
+	@mkdir -p $(TOP_VIEWS)/logs
+	TOP_VIEW=$(call top_view_of,$@) \
+	  $(call route_stage,flow/top/views.tcl,$(TOP_VIEWS)/logs/$(call top_view_of,$@).log) > /dev/null \
+	  || { tail -n 30 $(TOP_VIEWS)/logs/$(call top_view_of,$@).log; exit 1; }
+	test -s $@
+
 # The floorplan and scan targets, held against the placed database
 top-check: TOOL_THREADS = $(TOP_THREADS)
 top-check: export SLICE_ABSTRACT := $(SLICE_ABSTRACT)

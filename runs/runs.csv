@@ -6,3 +6,20 @@ synth_slice_3,2026-12-22,2c05d0e+,zmc_slice,synthesis,-239.2,-52403.3,,,,3059.7,
 synth_top_2,2026-12-22,2c05d0e+,zmc_top,synthesis,-25.3,-80.3,,,,4543.1,26741
 synth_slice_4,2026-12-22,dcd7703+,zmc_slice,synthesis,-160.1,-32630.1,,,,3006.2,21080
 synth_top_3,2026-12-22,dcd7703+,zmc_top,synthesis,-155.8,-34854.9,,,,4545.1,26808
+slice_place_1,2026-12-22,1670dff+,zmc_slice,placement,-46.8,-554.5,,,,3248.0,
+slice_place_2,2026-12-22,2c05d0e+,zmc_slice,placement,-32.4,-201.7,-9.5,0,,3241.0,
+slice_place_3,2026-12-22,2c05d0e+,zmc_slice,placement,44.6,0.0,-9.5,0,,3274.0,
+slice_place_4,2026-12-22,dcd7703+,zmc_slice,placement,36.1,0.0,-10.4,0,,3596.0,
+top_place_1,2026-12-22,2c05d0e+,zmc_top,placement,-181.7,-3295.0,,,,6133.1,
+top_place_2,2026-12-22,2c05d0e+,zmc_top,placement,65.2,0.0,,0,,6217.2,37520
+top_place_3,2026-12-22,dcd7703+,zmc_top,placement,75.2,0.0,,0,,6252.8,35952
+slice_cts_1,2026-12-22,4ce739d+,zmc_slice,clock tree,6.2,0.0,10.1,,,3656.0,24745
+slice_route_1,2026-12-22,dcd7703+,zmc_slice,detailed route (stopped at fill),,,,0,2,,
+slice_route_2,2026-12-22,4ce739d+,zmc_slice,GDS,14.5,0.0,9.5,0,0,3686.3,24840
+top_place_4,2026-12-22,cd32ec1+,zmc_top,placement,58.8,0.0,,,,6227.4,35820
+top_cts_1,2026-12-22,cd32ec1+,zmc_top,clock tree,0.3,0.0,10.0,,,,
+top_route_1,2026-12-22,cd32ec1+,zmc_top,detailed route,33.2,0.0,5.0,0,0,,
+top_cts_2,2026-12-22,cd32ec1+,zmc_top,clock tree,30.2,0.0,10.7,,,6328.0,36963
+top_route_2,2026-12-22,cd32ec1+,zmc_top,detailed route,44.6,0.0,9.4,0,0,7422.4,49555
+top_flat_1,2026-12-22,cd32ec1+,zmc_top,flat timing,15.0,0.0,7.5,,,,
+top_scan_order_1,2026-12-22,f3c785c+,zmc_top,GDS,27.3,0.0,6.3,0,0,,
