@@ -83,12 +83,16 @@ are named by their plusargs, directed cases by their names in
      - With every slice returning to central mergers, the spine's middle cut
        carried 1,950 to 2,350 wires, beyond a 40 um spine's tracks.
      - high
-     - Lookup results and flushes merge along each row, append responses
-       cross as 45 bits to the west port, and the spine is 70 um for a cut of
-       about 1,100 wires.
+     - Lookup results and flushes merge along each row, and the spine is
+       70 um for a cut of about 1,100 wires. Append responses cross as the
+       slice's 45 bits, with zone and LBA formed at the west port. Fill
+       pages cross as 144-bit beats, split at the east port by one page
+       register shared by all slices.
      - ``runs/top_place_2.rst`` (cut by source), ``runs/top_route_1.rst`` and
-       ``runs/top_route_2.rst`` (cut counted on the placed top, track shares
-       and congestion on the global routes)
+       ``runs/top_route_2.rst`` (1,331 and 1,322 nets before the narrowing,
+       track shares and congestion on the global routes),
+       ``runs/top_scan_order_1.rst`` (1,190 nets counted on the placed top
+       after it)
    * - R8
      - The slice core reached 62% only with no halos, and two 256x128 macros
        with pins on one side edge cannot stand side by side with both pin
@@ -156,11 +160,12 @@ are named by their plusargs, directed cases by their names in
        extent is taken, and the back end merges, only on a full match. The
        header keeps bits [3:0], and a fill whose header differs is dropped
        and counted.
-     - Cases ``generation_wrap``, ``fill_stale_header`` and ``fill_merge``
-       (a fill extent of another full generation refused), ``test=lookups``
-       (sixteen rounds, a late fill of the first, a stale header dropped and
-       counted). Not yet covered: protocol model with the full-generation
-       switch
+     - Case ``generation_wrap`` (sixteen resets of a zone with data and a
+       late fill whose header bits match), cases ``fill_stale_header`` and
+       ``fill_merge`` (a fill extent of another full generation refused),
+       ``test=lookups`` (sixteen rounds, a late fill of the first, a stale
+       header dropped and counted). Not yet covered: protocol model with the
+       full-generation switch
    * - S2
      - The back end moved a failed block to another location and reported
        that address. The slice kept the group's first base, so lookups of the
@@ -179,11 +184,11 @@ are named by their plusargs, directed cases by their names in
      - Each set records one refused zone. While it is recorded, the other
        zones get no new page. The record clears when that zone is admitted,
        reset or finished.
-     - ``test=refusals`` (the record set, refused and cleared by finish and by
-       reset, the starving pattern in every slice), case
-       ``reservation_starve``, ``test=random`` (sets with all four zones
-       busy). Not yet covered: protocol model with the record switch,
-       pipeline model
+     - Case ``reservation_starve``, ``test=refusals`` (the record set,
+       refused and cleared by finish and by reset, the starving pattern and
+       the record in one set of every slice), ``test=random`` (sets with all
+       four zones busy). Not yet covered: protocol model with the record
+       switch, pipeline model
    * - S4
      - A page left the flush queue when sent, while still short of the flash
        back end. A lookup then missed, and the fill fetched for it lacked the
@@ -191,9 +196,11 @@ are named by their plusargs, directed cases by their names in
      - high
      - The page stays in the queue, marked sent, until ``flush_ack``.
        Lookups answer retry until then, and its credit returns with the ack.
-     - ``test=backpressure`` (lookups of pages queued behind a stopped flush
-       port), ``test=lookups`` (retry until the page is taken), case
-       ``flush_retry``. Not yet covered: protocol model with the
+     - Case ``flush_retry``, ``test=lookups`` (retry until the page is
+       taken, and in three sets of every slice an evicted dirty page
+       answering retry behind a stopped flush port, then miss once it is
+       taken), ``test=backpressure`` (lookups of pages queued behind a
+       stopped flush port). Not yet covered: protocol model with the
        acknowledgement switch
    * - S5
      - Test was followed by a core reset only, which left the AXI domain and
@@ -201,6 +208,8 @@ are named by their plusargs, directed cases by their names in
        used a random capacity and the first AXI access could hang.
      - high
      - Both resets are asserted together after any scan operation.
-     - ``test=resets`` (scan shift, then both resets, an AXI read and an
-       append in the first ready cycle), case ``both_resets``,
-       ``runs/scan_shift_1.rst`` (both final netlists)
+     - Case ``both_resets``, ``test=resets`` (scan shift, then both resets,
+       an AXI read and an append in the first ready cycle), the scan shift
+       check on both final netlists, which asserts both resets after the
+       shift and checks the first AXI read and append
+       (``runs/scan_shift_1.rst``)

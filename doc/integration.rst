@@ -80,6 +80,45 @@ address channels are closed in that time. Firmware that needs to know when the
 block is up can simply issue a read and wait for it to be accepted.
 
 
+Scan chains
+-----------
+
+The block has 17 scan chains, shifted at 100 MHz with ``scan_en`` high and
+both clocks running. Each core chain first passes through one chain of each
+of the four slices of its row, west to east, and then through its own share
+of the spine's flops. The ``clk_axil`` chain holds only the register block
+and its reset synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 50 24
+
+   * - Chains
+     - Clock
+     - Path from ``scan_in[i]`` to ``scan_out[i]``
+     - Flops
+   * - 0 to 7
+     - ``clk_core``
+     - Chain ``i`` of slices 0 to 3, then 552 or 553 spine flops
+     - 2,848 to 2,853
+   * - 8 to 15
+     - ``clk_core``
+     - Chain ``i mod 8`` of slices 4 to 7, then 552 or 553 spine flops
+     - 2,848 to 2,853
+   * - 16
+     - ``clk_axil``
+     - Register block and its reset synchronizer
+     - 129
+
+The lengths are those of the routed top of run top_scan_order_1 and change
+with each synthesis, and the flow's chain report lists every chain's flops in
+order. Every scan flop inverts, so a chain of odd length returns its input
+inverted (chains 3, 7, 11, 15 and 16 in that run). From the start of a shift
+until both resets have acted, the block's outputs are undefined (ZMC
+interface, Resets), and after the shift both resets must be asserted together
+as in Reset sequencing.
+
+
 Port budgets
 ------------
 

@@ -209,8 +209,10 @@ input is captured in a flop first. The host, read-path and flash input ports
 each have a two-entry buffer with a registered ready, and take one transfer a
 cycle while the transfer at the head can move on toward its slice. When it
 cannot, ready falls and the transfers behind it wait in order, whatever their
-slice. A reset is the one case in which an output's valid may fall before its
-transfer (see Resets).
+slice. Every fill page passes one register that sends it on as two beats, so
+over a long stream ``fbe_fill`` takes at most one page every four cycles. A
+reset and a scan shift are the only cases in which an output's valid may fall
+before its transfer (see Resets).
 
 Bits marked ignored are not looked at. Bits marked zero are always driven
 zero.
@@ -657,24 +659,30 @@ write with ``wstrb = 0001`` changes only bits [7:0]. Bits outside a register's
 field read as zero and ignore writes. ``ZONE_SHIFT`` takes any 5-bit value,
 and software must keep ``ZONE_CAP <= 2^ZONE_SHIFT`` and ``ZONE_SHIFT <= 29``.
 
-A write takes effect at the edge at which both its address and its data have
-been accepted, which may happen in either order, and ``axil_bvalid`` follows
-within 4 ``clk_axil`` cycles. Read data follows an accepted read address
-within 4 ``clk_axil`` cycles. ``axil_awready`` and ``axil_arready`` are low
-while the core domain is in reset or sweeping. ``STATUS`` therefore reads 1
-only in a read that was accepted just as a core reset began. Software can
-instead wait for the address channel to open.
+A write's address and data may be accepted in either order. The write takes
+effect at the ``clk_axil`` edge that raises ``axil_bvalid``, within 4
+``clk_axil`` cycles after the later of the two was accepted. Read data follows
+an accepted read address within 4 ``clk_axil`` cycles. ``axil_awready`` and
+``axil_arready`` are low while the core domain is in reset or sweeping.
+``STATUS`` therefore reads 1 only in a read that was accepted just as a core
+reset began. Software can instead wait for the address channel to open.
 
 A write to ``ZONE_CAP``, ``FLUSH_HIGH`` or ``FLUSH_LOW`` is sent to every
-slice, idle or not. Every command accepted at ``host_cmd`` in or after the
-cycle in which ``axil_bvalid`` of that write is first high is checked against
-the new ``ZONE_CAP``, and answered with the new ``ZONE_SHIFT`` after a write
-to that register. A command accepted earlier may see either value. New flush
-thresholds apply within 16 core cycles of ``axil_bvalid``.
+slice, idle or not. Every command accepted at ``host_cmd`` from the core cycle
+after the first one in which ``axil_bvalid`` of that write is high is checked
+against the new ``ZONE_CAP``, and answered with the new ``ZONE_SHIFT`` after a
+write to that register. In core edges, that is every command accepted at the
+second edge after the one that raises ``axil_bvalid`` or later. A command
+accepted in that first cycle may see either value, depending on its slice's
+issue phase, and so may a command accepted earlier. New flush thresholds apply
+within 16 core cycles of ``axil_bvalid``.
 
 Each counter adds the events of all eight slices and wraps at 2^32. A counter
-read returns the count at some edge during the read. A count is exact once no
-transfer has happened at any core-side port for 16 core cycles. Counters are
+read returns the count at some edge during the read. A count is exact 16
+core cycles after the last transfer at any core-side port if nothing else was
+waiting inside the block at that transfer and every output stays ready.
+Otherwise it is exact once the block has drained, that is, once every
+accepted request has been handled and every output taken. Counters are
 cleared by a core reset and kept by an AXI reset. Configuration registers take
 their reset values only while both domains are in reset.
 
@@ -765,8 +773,8 @@ flush-queue entry or register.
      - Victims are chosen in issue order by the victim order above
    * - Command and a write of ``ZONE_CAP`` or ``ZONE_SHIFT``
      - register
-     - The new value from the write response on, either value before (see
-       Registers)
+     - The new value from the core cycle after the first one with
+       ``axil_bvalid`` high, either value before (see Registers)
    * - AXI read and write of one register
      - register
      - Order free. The read returns the old or the new value
@@ -838,6 +846,13 @@ configuration to its reset values. This is required at power-up and after any
 scan operation, because shift leaves every flop and macro word of both
 domains at random values.
 
+Every output but ``scan_out`` is undefined, valids and readies included, from
+the start of a shift until the core reset has acted, that is, up to the fourth
+core edge after ``rst_core_n`` is sampled low (the fourth ``clk_axil`` edge
+after ``rst_axil_n`` for the AXI outputs). The environment must hold its
+readies low or ignore the outputs in that time, and a transfer offered to the
+block in that time is lost.
+
 Initialization sweep
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -895,6 +910,8 @@ Test:
 
 * Both resets are asserted together after any scan operation, before any
   functional traffic (ZMC integration notes, Reset sequencing).
+* The outputs are held or ignored from the start of a shift until the resets
+  have acted (see Resets).
 
 
 Append latency

@@ -68,11 +68,12 @@ third of its instances, and in-flight data per zone is capped at 512 KiB of
    * - ``zmc_distributor``
      - top
      - Input skid buffers, zone hash, central and spine registers of every
-       slice, configuration copies
+       slice, the shared fill page register, configuration copies
    * - ``zmc_merger``
      - top
-     - Append responses merged at the west port, lookup results merged along
-       each half row, flushes merged along each row, flush acknowledgements
+     - Append responses given their zone and LBA and merged at the west port,
+       lookup results merged along each half row, flushes merged along each
+       row, flush acknowledgements
    * - ``zmc_spine_skid``, ``zmc_spine_hop``, ``zmc_spine_split``,
        ``zmc_spine_row_stage``, ``zmc_spine_arbiter``
      - top
@@ -462,19 +463,27 @@ Requests
 
 Each of the four input ports (``host_cmd``, ``rdp_lkp``, ``fbe_cpl``,
 ``fbe_fill``) ends in a two-entry skid buffer beside its pin, whose output
-register is the port's input register and whose ready is a flop. Behind it,
-the zone hash picks the slice, and the request, cut down to the slice's
-fields, goes through two one-entry registers for that slice: a central
-register fed from the skid buffer, and a spine register beside the slice. Each
-one-entry register's ready is its inverted full flag, so it passes one
-transfer every two cycles, which is exactly a slice's issue rate.
+register is the port's input register and whose ready is a flop. Behind the
+command, completion and lookup buffers, the zone hash picks the slice, and
+the request, cut down to the slice's fields, goes through two one-entry
+registers for that slice: a central register fed from the skid buffer, and a
+spine register beside the slice. Each one-entry register's ready is its
+inverted full flag, so it passes one transfer every two cycles, which is
+exactly a slice's issue rate.
 
 The head of a skid buffer moves on only when its slice's central register is
 free. Until then the requests behind it wait, whatever their slice, so one
-busy slice holds back a port's traffic to the others. A fill crosses the spine
-as a whole 288-bit page into its slice's central register, which sends it on
-as two 144-bit beats through a beat-wide spine register, so a slice takes at
-most one fill page every four cycles.
+busy slice holds back a port's traffic to the others.
+
+Fills take a narrower way. The ``fbe_fill`` skid buffer feeds one page
+register at the east port, shared by all eight slices, which sends the page on
+as two 144-bit beats, low half first, on one beat bus along the spine. Each
+beat goes into a beat-wide spine register beside its slice. The page register
+takes the next page once the second beat has left, and a spine register
+passes a beat every two cycles, so the spine delivers one fill page every four
+cycles in all. A slice takes about one every six cycles, because it holds its
+fill registers until the fill's S2 ends. While the page register waits for a
+slice's spine register, the fills behind it wait too, whatever their slice.
 
 ``ZONE_CAP``, ``FLUSH_HIGH`` and ``FLUSH_LOW`` reach each slice through a
 register copy of its own, loaded throughout a core reset and at each
@@ -483,14 +492,16 @@ register copy of its own, loaded throughout a core reset and at each
 Responses
 ~~~~~~~~~
 
-Append responses wait in a one-entry spine register beside each slice. Its
-input rebuilds the 11-bit zone from the slot and the slice index and shifts it
-by ``ZONE_SHIFT``, so that the long wire to the west port carries only the
-held response. At the west port an eight-way round-robin arbiter takes one
-register at a time, adds the offset P to the shifted zone to form the LBA,
-and writes the response into the ``host_resp`` skid buffer, whose output
-register drives the port. ``ZONE_SHIFT`` reaches the spine registers through a
-core-side copy that is loaded on every core edge, with no update strobe.
+Append responses wait in a one-entry spine register beside each slice, which
+holds the slice's 45-bit response (tag, status, slot and offset P) as the
+slice sent it. That is all the long wire to the west port carries. At the west
+port each of the eight ways rebuilds its 11-bit zone from the slot and its own
+slice index, shifts it by ``ZONE_SHIFT`` and adds P to form the LBA. The slice
+index is the way's number and needs no wire, and every way forms its LBA in
+parallel with the eight-way round-robin arbiter, which picks one way for the
+``host_resp`` skid buffer, whose output register drives the port.
+``ZONE_SHIFT`` reaches the west port through a core-side copy that is loaded on
+every core edge, with no update strobe.
 
 Lookup results merge along each half row. Every slice has a row stage beside
 it, a one-entry register with a two-way arbiter between its own slice and its
@@ -532,6 +543,20 @@ or ``FLUSH_LOW`` flips a toggle, which the core side turns into a one-cycle
 ``cfg_update`` strobe two core edges later. The counters are read straight
 from their core flops, because the two clocks are related.
 
+Counted in core edges from the one that writes the register and raises
+``axil_bvalid`` (edge 0), the distributor's copies of the configuration and
+its ``cfg_update`` register for each slice load at edge 3, and the slice
+registers the strobe at edge 4 and loads its own copy at edge 5. A command's
+capacity check is registered with its S1 registers, so a command whose S1
+registers load at edge 6 or later sees the new ``ZONE_CAP``. A command
+reaches S1 four or five edges after ``host_cmd`` accepts it at the earliest,
+depending on the issue phase (see Latency and throughput). One accepted at
+edge 1 therefore sees the old value in one issue phase and the new value in
+the other, and one accepted at edge 2 or later always sees the new value,
+which is the bound that the ZMC interface (Registers) states. ``ZONE_SHIFT``
+is used at the west port and its copy loads at edge 1, well inside that
+bound.
+
 Each reset port is synchronized in its own domain. The port readies of the
 core side fall at the third core edge that samples ``rst_core_n`` low, and
 rise two edges after the last slice's ``busy`` falls. The AXI address readies
@@ -562,13 +587,15 @@ the ``host_cmd`` input register:
    * - 5 or 6
      - Append response buffer of the slice, from S1
    * - 6 or 7
-     - Spine register beside the slice, with the zone shifted
+     - Spine register beside the slice, holding the 45-bit response
    * - 7 or 8
-     - ``host_resp`` output register, after the LBA add and the west arbiter
+     - ``host_resp`` output register, after the zone, the shift and LBA add
+       of its way and the west arbiter
 
 That is 7 or 8 edges against the specification's limit of 9. The longest wire
 on the way runs from the spine registers beside slices 3 and 7, about 525 um
-from the west port, through the LBA add and the arbiter in one cycle.
+from the west port, into the shift, the LBA add and the arbiter, all in one
+cycle.
 
 Other paths, uncontended and counted the same way from the input register of
 the port:
@@ -584,7 +611,7 @@ the port:
    * - Completion to its issue
      - 4 or 5, ``dp`` moved at 6 or 7
    * - Fill to its issue
-     - Beats in the slice at 3 and 5, issue at 6 or 7
+     - Page register at 1, beats in the slice at 3 and 5, issue at 6 or 7
    * - Page queued (end of its S2) to ``fbe_flush_valid``
      - 5 for slices 3 and 7, one more for each slice further west, 8 for
        slices 0 and 4
@@ -596,8 +623,10 @@ completion or lookup every two cycles, or 500 per 1000 cycles, when no fill is
 offered. Each fill takes one slot. Back-to-back completions to one zone make
 the window macro pair read, merge and write in two cycles, which is why the
 window write sits in S1. Every spine register passes one transfer every two
-cycles, which is exactly the slice's rate. The rule and its measurement are in
-the ZMC interface (Throughput).
+cycles, which is exactly the slice's rate. Fills are slower, because a page
+crosses the spine as two beats. The spine delivers one fill page every four
+cycles in all and a slice takes about one every six. The rule and its
+measurement are in the ZMC interface (Throughput).
 
 
 Memories
@@ -722,7 +751,9 @@ The spine's height is set by its worst cut, at the middle, where the long
 east-west wires run on M4 and M6. Every central register of a port is fed
 from that port's one skid buffer, so each forward bus crosses the cut once,
 wherever its central registers are placed, with a valid and a ready for each
-of the four slices beyond it.
+of the four slices beyond it. The fill beat bus leaves the page register at
+the east port and crosses once in the same way. Each append response crosses
+as the 45 bits that its slice sent.
 
 .. list-table::
    :header-rows: 1
@@ -737,9 +768,9 @@ of the four slices beyond it.
    * - Completion bus and handshakes
      - 61 + 8
      - 69
-   * - Fill page bus and handshakes
-     - 288 + 8
-     - 296
+   * - Fill beat bus, last flag and handshakes
+     - 144 + 1 + 8
+     - 153
    * - Lookup bus and handshakes
      - 42 + 8
      - 50
@@ -763,23 +794,57 @@ of the four slices beyond it.
      - 18
    * - Total
      -
-     - 1,044
+     - 901
 
 M4 (48 nm pitch) and M6 (64 nm pitch) give 20.8 + 15.6 = 36.5 tracks per um.
 We allow long wires 45% of them, which leaves the rest for the spine's own
 logic, its connections to the slice pins, the clock trunk and the power vias.
 At 45%, about 1,100 wires need 1,100 / (0.45 x 36.5) = 67 um, rounded up to
 whole steps of 5.4 um (20 rows) that is 70.2 um, with 2,559 tracks. The
-1,044 wires counted above take 41% of them.
+901 wires counted above take 35% of them.
 
-The spine was sized from this count. As built, more crosses. The
-lookup-result arbiter sits at the middle of the north edge, so the results of
-the west half's inner stages (two 87-bit buses) reach across the middle, and
-each append response crosses with its zone already shifted, wider than the
-45 bits of the slice port. Counted on the placed top, about 1,320 nets cross
-the middle, and the router spreads them over M2, M4 and M6. The top's 30,000 estimated instances take about
-4,500 um2, a tenth of the spine's 42,460 um2, so wiring and not cells sets
-its height.
+The spine was sized for about 1,100 wires, when the fill page still crossed
+whole. As built, more crosses. The lookup-result arbiter sits at the middle
+of the north edge, so the results of the west half's inner stages (two 87-bit
+buses and their handshakes, about 180 wires that the count above leaves out)
+reach across the middle. The table gives the nets with pins on both sides of
+the middle line, counted on the placed top of run top_scan_order_1, grouped
+by their driver.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15
+
+   * - Nets crossing the middle line, as placed
+     - Nets
+   * - Flush row stages
+     - 266
+   * - Spine gates, most of them on the fill beat bus
+     - 245
+   * - Lookup-result row stages, their arbiter and the ``rdp_res`` buffer
+     - 212
+   * - Append responses of slices 2, 3, 6 and 7
+     - 165
+   * - Command, completion and lookup skid buffers
+     - 164
+   * - Scan enable and the slices' scan outputs
+     - 39
+   * - Configuration
+     - 36
+   * - Event strobes
+     - 24
+   * - Spine registers, resets, acknowledgements and read-path pins
+     - 39
+   * - Total
+     - 1,190
+
+Before the spine crossings were narrowed, run top_route_2 counted 1,322. On
+the global routes of the top from run top_scan_order_1, the nets that cross
+the middle line within the spine take 415 of the 1,950 M2 tracks (21%), 526
+of the 1,462 M4 tracks (36%) and 340 of the 1,096 M6 tracks (31%), against
+23%, 38% and 35% in run top_route_2. The top's 30,000 estimated instances
+take about 4,500 um2, a tenth of the spine's 42,460 um2, so wiring and not
+cells sets its height.
 
 Pins and routing layers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -923,24 +988,36 @@ Scan
 Every flop is a scan flop and every clock gate opens on ``scan_en``. Chains
 never mix clock domains. The slice has 8 chains, stitched in strips by
 location after the first global placement, equal in length within one flop.
-The top has 16 core chains and one ``clk_axil`` chain. Core chain i first
-passes through its share of spine flops and then through chain ``i mod 8`` of
-four slices in order, slices 0 to 3 for chains 0 to 7 and slices 4 to 7 for
-chains 8 to 15. Chains 0 to 7 take their spine flops from the northern half
-of the spine and chains 8 to 15 from the southern half, split at the median
-height so that all sixteen carry the same number within one. Within a chain
-the flops follow their clock gate, one gate after another, so that
-neighboring links mostly share a leaf of the tree and need few hold buffers
-in shift. The AXI chain holds the register block's flops. The kit's scan flop
-has only an inverted output, so a chain returns its input inverted when its
-length is odd. No chain ends on the first stage of
-a reset synchronizer.
+
+The top has 16 core chains and one ``clk_axil`` chain. Core chain i runs from
+``scan_in[i]`` through chain ``i mod 8`` of the four slices of its row in
+order, slices 0 to 3 for chains 0 to 7 and slices 4 to 7 for chains 8 to 15,
+and then through its own 552 or 553 spine flops to ``scan_out[i]``. The
+slices' scan inputs thus keep the drivers that the RTL gives them, and only
+the scan outputs are rewired. Chains 0 to 7 take their spine flops from the
+northern half of the spine and chains 8 to 15 from the southern half, split at
+the median height and cut into strips of equal count from west to east, so
+that all sixteen carry the same number within one. Each strip is walked from
+its corner nearer the last slice's scan output. Within a strip the flops
+follow their clock gate, one gate after another, so that neighboring links
+mostly share a leaf of the tree and need few hold buffers in shift. The
+``clk_axil`` chain passes through no slice. It holds only the register
+block's flops and the AXI reset synchronizer, 129 flops in all.
+
+The kit's scan flop has only an inverted output, so a chain returns its input
+inverted when its length is odd. No chain ends on the first stage of a reset
+synchronizer, and where one would, its last two links are swapped.
 
 In the RTL the slice ties its ``scan_out`` low. The top wires ``scan_in[i]``
 to the first slice's input, slice to slice, and the last slice to
 ``scan_out[i]``, and wires ``scan_in[16]`` straight to ``scan_out[16]``. The
-flow inserts the spine flops and stitches.
+flow stitches the slice's chains. In the top it moves the last slice's
+``scan_out`` pin of each core chain onto a net of its own, threads the spine
+flops from there to the port, and puts the ``clk_axil`` chain in place of the
+buffer between ``scan_in[16]`` and ``scan_out[16]``.
 
 Shift leaves every flop and every macro word at random values, in both
-domains. Both resets must therefore be asserted together after any scan
-operation (ZMC integration notes, Reset sequencing).
+domains. The outputs are therefore undefined from the start of a shift until
+the resets have acted (ZMC interface, Resets), and both resets must be
+asserted together after any scan operation (ZMC integration notes, Reset
+sequencing).

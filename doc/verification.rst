@@ -7,7 +7,7 @@ self-checking testbench at the top level, written from the specification
 independently of the RTL, replays those cases and runs random traffic. Its
 workload run measures the throughput and latency and gives the activity for
 power. Two Murphi models check the protocol and the slice pipeline. Netlist
-simulations, coverage and mutant checks and the flow's own checks complete
+simulations, coverage and mutant checks and the project's own checks complete
 the plan.
 
 
@@ -146,13 +146,14 @@ together take under 40 seconds.
        ``dp``, spurious ones (a zone never written, at ``wp``, beyond
        ``wp``), a conflicting base while the page is pinned, back-to-back
        completions to two zones of one set, a zone reset after everything is
-       persisted, and ``dp`` after every completion of one lap in a zone of
-       every slice, including the window wrapping onto a hole in the next lap
+       persisted, the durable pointer after every completion of a lap in
+       every slice, and the window's end crossed onto a hole in the next lap
    * - ``test=refusals``
      - Window full, page reservations and the refused-zone record in one set,
        the record cleared by finish and by reset, the starving pattern of
-       three zones against one in every slice, and capacity checked after a
-       full zone, a bad offset and before the window
+       three zones against one in every slice, capacity checked after a full
+       zone, a bad offset and before the window, and the refused-zone record
+       in one set of every slice
    * - ``test=errors``
      - Zone full, bad write offset, busy reset, bad opcodes and finish, a
        reset that keeps or advances the generation, each check against a zone
@@ -161,8 +162,9 @@ together take under 40 seconds.
      - Every lookup outcome, misses followed by fills, a clean and a dirty
        victim, retry on a queued page until its acknowledgement, a fill with
        a stale header, sixteen rounds of one zone and a late fill of the
-       first, victim order and fills in three sets of every slice, and a fill
-       finding every way pinned
+       first, and, in three sets of every slice, the victim order among clean
+       and among dirty lines, a queued page against the same page of another
+       zone, fills into victims and a fill with every way pinned
    * - ``test=resets``
      - Core reset with idle dirty slices, core reset alone and AXI reset
        alone in mid-traffic, scan shift followed by both resets, both resets
@@ -173,8 +175,8 @@ together take under 40 seconds.
      - Reset values, ``FLUSH_HIGH`` lowered on an idle dirty slice and the
        engine stopping at ``FLUSH_LOW``, field widths, byte strobes, both
        channel orders, read-only and unmapped addresses, ``ZONE_SHIFT`` and
-       ``ZONE_CAP`` in the answers from the write response on, and the flush
-       engine competing with traffic
+       ``ZONE_CAP`` in the answers to commands sent after the write response,
+       and the flush engine at ``FLUSH_HIGH`` 1 under traffic
    * - ``test=backpressure``
      - Appends to one zone three cycles apart and at other spacings, pairs of
        transfers taken back to back after an idle spell, ``fbe_flush`` held
@@ -189,6 +191,11 @@ together take under 40 seconds.
        configuration, stalls of the three streaming outputs, sets with all
        four zones busy and, in some seeds, a core reset, checked by the
        scoreboard
+
+In a netlist a scan shift leaves every flop at random and writes the macros
+at random too. From the start of a shift until both resets end, the
+bench therefore holds every output ready low, checks no output and forgets
+every zone's generation, which it learns again as after power-up.
 
 Figures
 ~~~~~~~
@@ -267,17 +274,8 @@ Every bench run is repeated on the synthesized and the final netlist of the
 top, from three random starting states and from all ones. A random start
 stands for the state that scan shift leaves.
 
-A short four-state simulation starts the RTL with every flop and memory word
-unknown, applies both resets, and runs through the sweep and a few requests
-on every port. From the fourth edge after the resets are sampled low, every
-valid and ready output must be known.
-
-A scan shift simulation runs the final netlist of each level in shift mode,
-with ``scan_en`` high and both clocks at 10 ns. It shifts a pattern through
-every chain, 8 in the slice and 17 in the top, and checks that each chain has
-the length that the flow stitched and returns the pattern with the expected
-inversions. It then applies both resets and checks the first AXI read and the
-first append.
+The four-state and scan shift simulations are among the project's own
+checks below.
 
 
 Coverage and mutants
@@ -289,34 +287,79 @@ control logic. A surviving mutant is answered with a better test, and every
 coverage exclusion carries its reason.
 
 
-Flow and layout checks
-----------------------
+Project checks
+--------------
 
 Targets that the sign-off command does not measure are covered by the
-project's own scripts. Each is seen to fail once on a bad input before it is
-relied on.
+project's own checks. ``make signoff`` runs every check below but the
+floorplan checks together with the sign-off runs, and CI runs ``four-state``
+and the floorplan checks on every landing. Each check is seen to fail once on
+a bad input before it is relied on, and a check that cannot run, for a
+missing input or tool, a crash or a time-out, fails.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 18 58 24
 
-   * - Target
-     - Check
-   * - Slice utilization 62%
-     - Slice utilization check on the routed database, cells and taps over
-       the core less macros, halos and gaps, without fill
-   * - Floorplan
-     - Outline, pin sides, keep-outs, macro orientation and pin-access gaps,
-       scan chains and routing layers of the placed design and the flow's
-       settings
-   * - Timing across the hierarchy
-     - Flat setup at SS and flat hold at FF on both levels' final netlists
-       and parasitics, and the top's hold-buffer count
-   * - Spine wiring
-     - Top global-route congestion and the middle cut counted on the placed
-       top
-   * - Idle power at most 15%
-     - Standard-cell power of the final netlist over the idle window against
-       the full-load window of the workload run
-   * - SLVT at most 35%
-     - Share of SLVT cells in each level's final netlist
+   * - Check
+     - Measures
+     - Limit
+   * - ``scan-slice``, ``scan-top``
+     - Shifts a pattern of its own through each chain of the level's final
+       netlist, all chains at once (8 in the slice, 17 in the top), from
+       unknown values, with ``scan_en`` high and both clocks at 10 ns, against
+       the lengths in the flow's chain report. Then brings ``scan_en`` low,
+       asserts both resets together, and makes the first AXI read and the
+       first append
+     - Every chain returns its pattern after exactly its length, inverted
+       when the length is odd. As many scan flops as the report lists. The
+       read returns ``ID`` with OKAY and the append is ok at offset 0
+   * - ``four-state``
+     - The top RTL from every flop and macro word unknown, through both
+       resets, the sweep, one request on each port and idle cycles
+     - Every valid, ready and scan output known from the fourth edge of its
+       clock on, the first edge being the one that samples the resets low
+   * - ``slvt``
+     - Share of SLVT cells in each level's final netlist, without fill,
+       decap and tap cells
+     - At most 35%
+   * - ``idle-power``
+     - Standard-cell power of each level's final netlist (macros and slices
+       left out) over the workload run's idle window, against its full-load
+       window
+     - At most 15%
+   * - ``ir-sum``
+     - Static IR drop of a slice and of the top, each from that level's
+       drop analysis, added
+     - At most 3% together. Fails when a level has no drop figure
+   * - ``flat-timing``
+     - The routed top with its eight routed slices read as netlists with
+       their own parasitics, in the ``func`` and ``shift`` modes. Setup at the
+       slow corner and hold at the fast one over the whole design, and the
+       worst paths into the slices' inputs and out of their outputs
+     - No negative slack. All eight slices linked and every loaded net
+       annotated
+   * - ``slice-check``, ``slice-route-check``
+     - The slice's floorplan check on its placed and on its routed database.
+       Settings, signal layers M1 to M6, the ten macros (nine at 128 blocks)
+       fixed inside the core with their pin edges facing at least 3 um of
+       core, their sides of the slice, cells kept out of halos and
+       pin-access gaps, port edge and position, tap spacing, scan flops and
+       chains
+     - Utilization 50% to 62%, cells within 30 um of a tap, ports within
+       5 um of the middle of the edge, 8 chains equal within one flop,
+       every scan flop on a chain
+   * - ``top-check``
+     - The top's floorplan check on its placed database. Outline, the eight
+       slices in two rows of four with every pin toward the spine, channels,
+       port sides, signal layers up to M7 and the supply mesh on M8 and M9,
+       scan flops and chains. Each core chain must pass chain ``i mod 8`` of
+       its row's four slices in order before any spine flop, stay in its
+       clock domain, and not end on a reset synchronizer's first stage
+     - Aspect ratio 2 within 0.01, channels at most 12 um, 16 core chains
+       and one ``clk_axil`` chain, the core chains' spine segments equal
+       within three flops, every scan flop on a chain
+
+The spine's middle cut is counted by the top's placement and routing stages
+for the record (ZMC specification, Floorplan). The flow stops on any
+overflow of the global routes.
