@@ -13,12 +13,14 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Standard cells. A pair of straps every 5.4 um (20 rows) takes about 7% of
-# the M5 tracks and 14% of the M6 tracks, and leaves the rest to signals.
+# Standard cells. M6 carries a pair of straps every 5.4 um (20 rows), about
+# 14% of its tracks. M5 has a pair every 2.7 um, about 13% of its tracks:
+# with a pair every 5.4 um the full-load drop reached 1.4% at a tag macro,
+# whose supply current enters through the M5 straps that cross it.
 define_pdn_grid -name slice -voltage_domains CORE -pins M6
 add_pdn_stripe -grid slice -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}
