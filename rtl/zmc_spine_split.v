@@ -1,5 +1,5 @@
 // One-entry page register sent on as two beats, low half first, with its
-// target (the slice it goes to) held beside it
+// target (the slice it goes to) held beside it; the beat leaves a register
 module zmc_spine_split #(
     parameter WIDTH = 144,
     parameter TARGET_WIDTH = 3
@@ -20,17 +20,21 @@ module zmc_spine_split #(
 
     reg               full;
     reg               second;
-    reg [2*WIDTH-1:0] page;
+    reg [WIDTH-1:0]   beat;
+    reg [WIDTH-1:0]   high_half;
     wire              in_fire;
     wire              out_fire;
-    wire              page_clk;
+    wire              next_beat;
+    wire              half_clk;
+    wire              beat_clk;
 
     assign in_ready = !full;
     assign out_valid = full;
     assign out_last = second;
-    assign out_data = second ? page[2*WIDTH-1:WIDTH] : page[WIDTH-1:0];
+    assign out_data = beat;
     assign in_fire = in_valid & !full;
     assign out_fire = full & out_ready;
+    assign next_beat = out_fire & !second;
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -44,16 +48,29 @@ module zmc_spine_split #(
         end
     end
 
+    // The beat leaves from a register of its own, so the wire to the far
+    // slices carries no select and takes a whole cycle.
     zmc_clock_gate u_page_gate (
         .clk         (clk),
         .enable      (in_fire | !reset_n),
         .test_enable (scan_en),
-        .gated_clk   (page_clk)
+        .gated_clk   (half_clk)
     );
 
-    always @(posedge page_clk) begin
-        page <= in_data;
+    always @(posedge half_clk) begin
+        high_half <= in_data[2*WIDTH-1:WIDTH];
         out_target <= in_target;
+    end
+
+    zmc_clock_gate u_beat_gate (
+        .clk         (clk),
+        .enable      (in_fire | next_beat | !reset_n),
+        .test_enable (scan_en),
+        .gated_clk   (beat_clk)
+    );
+
+    always @(posedge beat_clk) begin
+        beat <= in_fire ? in_data[WIDTH-1:0] : high_half;
     end
 
 endmodule
