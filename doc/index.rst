@@ -16,3 +16,4 @@ joins them.
    integration
    verification
    design_review
+   model_checking

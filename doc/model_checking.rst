@@ -1,0 +1,487 @@
+Model checking
+==============
+
+The zone and map-page rules and the slice pipeline are checked with two
+Murphi models, ``model/zmc_protocol.m`` and ``model/zmc_pipeline.m``. Rumur
+turns each model into a C verifier that visits every reachable state, at the
+smallest sizes at which requests still meet on one zone, one cache set and one
+flush queue. ``make model`` generates, compiles and runs every configuration
+in ``build/model/`` and prints a table of the results. It runs outside CI, on
+at most four threads, and stops any run after five minutes, which then counts
+as a failure.
+
+Each model has a few constants that switch off one rule of the design. A run
+with a rule switched off must fail with a named message, so every check that
+guards a review fix is seen to fail once. Idle fields (an invalid line, a free
+queue entry, a bubble in the pipeline) are left undefined, which keeps them
+from multiplying the states, and a model that reads one is stopped with an
+error.
+
+
+Protocol model
+--------------
+
+The protocol model is one cache set of one slice with the agents around it,
+and every step is one message handled whole. The host appends (one or two
+blocks), resets and finishes. The flash back end completes appended blocks in
+any order, takes flushed pages from the slice one at a time in queue order,
+stores them and acknowledges each. The read path fetches a page after a lookup
+misses, and the back end delivers it as a fill at any later time, across any
+number of resets. A core reset clears the slice, the mergers and the
+completions in flight and keeps the back end's store and any fill in flight.
+
+The slice holds the zone words with their lap-parity window, the set's lines
+with pin and dirty state, the reservation count, the refused-zone record and
+the flush queue. A completion needs two free queue entries and a fill or
+flush-engine step one, as the credits require. The flush engine may take any
+dirty unpinned line at any time, which covers every setting of ``FLUSH_HIGH``
+and ``FLUSH_LOW``.
+
+Physical addresses are not numbers in the model. Every extent carries the
+life of its zone in which it was written, and an extent is right when that
+life is the zone's current one. Since every completion of a group reports the
+group's base (the back end's obligation), the life is all that tells two bases
+apart. The hardware generation is the life modulo 4 (two bits standing for
+24) and the page header keeps it modulo 2 (one bit standing for four).
+
+A completion or fill that misses may take any way of the best class (invalid,
+then clean unpinned, then dirty unpinned). The LRU order picks one of these,
+so the results hold for it and for any other order. The model then needs no
+LRU state and its ways are interchangeable, which cut the set run from about
+3.9 to 1.0 million states.
+
+The model runs in two configurations, because one set with every generation
+value was far past five minutes (16 million states were not enough for two
+lives of two zones).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Size
+     - Design
+     - Set run
+     - Lives run
+   * - Zones in the set
+     - 4
+     - 2
+     - 1
+   * - Ways, reservation limit
+     - 4, 4 pages
+     - 2, 2 pages
+     - 2, 2 pages
+   * - Window
+     - 256 blocks
+     - 4 blocks
+     - 4 blocks
+   * - Page
+     - 4 extents of 64 blocks
+     - 2 extents of 2 blocks
+     - 2 extents of 2 blocks
+   * - Zone capacity
+     - ``ZONE_CAP``
+     - 8 blocks (2 pages)
+     - 12 blocks (3 pages)
+   * - Blocks an append
+     - 1 to 64
+     - 1 or 2
+     - 1 or 2
+   * - Flush queue
+     - 4 pages
+     - 2 pages
+     - 2 pages
+   * - Generation, header
+     - 24 bits, 4 bits
+     - 2 bits, 1 bit
+     - 2 bits, 1 bit
+   * - Lives of a zone
+     - unbounded
+     - 1
+     - 4 (5 in the wrap run)
+
+The window is as long as a page, as at 256 blocks, so a zone has at most two
+pages in flight and an append can need two new pages at once.
+
+These properties are checked in every state or at the step that could break
+them:
+
+* ``dp`` moves only over contiguous persisted blocks and stops at the first
+  gap, checked against the back end's own record of the completions it sent.
+  The window bits of the blocks in flight agree with that record.
+* An admitted append hands out no block that was already completed, and
+  ``wp`` never passes the capacity.
+* A page is flushed only when none of its persisted blocks is at or above
+  ``dp``, and ``dp`` never passes the end of a page other than the completing
+  block's own.
+* The reservation count equals the pages in flight of the set's zones.
+* No dirty page is lost. Every persisted extent of a zone's current life is
+  in its line, in the flush queue, on its way to the back end or in the
+  back end's store.
+* A lookup below ``dp`` answered mapped gives an extent of the current life,
+  and one answered miss is given only when the back end's store holds the
+  extent, so the fill the read path fetches will have it. Every cached extent
+  is of its zone's current life.
+* A completion never finds its extent cached with another base, so
+  ``EXTENT_CONFLICT`` stays zero with a back end that keeps its obligations.
+* A completion that misses always finds an unpinned way.
+* While a zone is recorded as refused, the other zones of the set never have
+  more pages in flight than when it was recorded, and no append needs more
+  pages than an idle set has. Pages in flight only drain, so the recorded zone
+  is admitted at its first retry after the other zones' blocks complete. This
+  is the bounded form of the rule's liveness.
+* From every state, a state can be reached in which every zone has
+  ``dp == wp`` and the flush queue is empty. This is the deadlock check.
+  Rumur's own deadlock detection is off, because an append can always be
+  tried and no state is ever stuck.
+
+A completion that the back end never sent (a second completion of a block, or
+one outside ``[dp, wp)``) is an error in the slice's handler.
+
+What the cut-down sizes leave out:
+
+* The set run gives each zone one life, so no zone of it is reset with data
+  and there is no core reset. Resets with data, core resets, stale fills and
+  pages of old lives in the queue and the store are checked in the lives run,
+  which has one zone. A reset of one zone while another zone of the set holds
+  lines is checked only for zones without data.
+* Writes are not separate. A write at ``wp`` takes the append's path and a
+  write at another offset changes nothing.
+* One set and one slice. Other sets share only the flush queue, whose credit
+  rules the pipeline model checks.
+* At most one fill in flight, and one refused zone competing with one other.
+* The counters, the response fields and the timing of the top.
+* Power-up, where the generations start from whatever the macros held. The
+  model starts with an empty store.
+
+
+Pipeline model
+--------------
+
+The pipeline model follows one slice cycle by cycle, with the stages, the
+bypass and the credits of the ZMC specification (Slice pipeline, Flush queue
+and credits) and nothing else. Every rule is one clock edge with the
+operation chosen for S0, or a bubble. The operations are append, finish,
+reset, completion of any appended block not yet completed, lookup, fill
+(current or old generation, both extents) and flush engine (a way offered by
+the finder). The flush port acknowledges the oldest queued page between any
+two edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Stage
+     - What the model does
+   * - S0
+     - Issue on even cycles. Credits taken. Zone word read from the
+       register file, window word read (completions), tags read, set flags
+       read.
+   * - S1
+     - Zone word and set flags taken from the S3 operation's registers when
+       it names the same slot or writes the set's flags. Checks and admission,
+       window merge and write, tag compare and update and write, data read
+       address. Credits the operation cannot use are returned.
+   * - S2
+     - Contiguity scan from the registered window word, data merge and
+       write, flush capture, pin, dirty and LRU flags, reservation count and
+       record. A completion's page credit is returned when the page did not
+       finish.
+   * - S3
+     - Zone word and set flags written.
+
+The zone-state file has one read and one write port and returns the old word
+when a read and a write of one address meet on an edge. The window, tag and
+data memories have one port each, and a read and a write in one cycle is an
+error. A read keeps its data until the next read, and the model undefines it
+once it has been used.
+
+The checks:
+
+* Every operation sees the state that transaction order gives it. In S1 the
+  zone word and set flags after the bypass must equal the values the earlier
+  operations left, which are the S3 operation's registers when it wrote them
+  and the tables otherwise. The window and tag words read in S0, and the line
+  read in S1, must equal the tables when they are used.
+* No write is lost. A lost or late write shows up at the next read check of
+  that table, and when the pipeline is empty the pin and dirty flags and the
+  reservation count must agree with the tags and zone words.
+* Credits are never negative (a range error in the model) and never leak.
+  Free credits, credits held in S1 and S2, and queued pages always add up to
+  the four entries. No operation captures more pages than the credits it kept,
+  and the queue never overflows.
+
+Two zones share one set of one way with a reservation limit of one page.
+Each zone has one page (capacity 4, two extents of two blocks), the window is
+4 blocks, the queue has 4 pages as in the design, the generation has one bit,
+and an append takes one or two blocks. Lookups are made at the first block of
+each extent. With one way every completion that misses evicts the other
+zone's line, which is what exercises the credits.
+
+What this leaves out:
+
+* The LRU order and lines of several ways, including two pages of one zone
+  and appends that need two new pages at once (the protocol model has these).
+* Operations of different sets, which share only the credits. The set
+  bypass is then simply not taken.
+* Boundary registers, round-robin arbitration, response buffers, the
+  two-beat fill register and core reset.
+* The page contents in the flush queue. The line read for a capture is
+  checked against the data memory instead.
+* Whether a queued page has been sent. Only its acknowledgement, which
+  returns the credit, matters to the pipeline.
+
+The queue keeps the design's four entries, so that two completions that both
+keep their credits can be in flight at once.
+
+
+Results
+-------
+
+The table is from one ``make model`` run on the project machine. Times are
+Rumur's own and vary by about 10% with the machine's load. The failing runs
+use one thread where that is quick enough, which gives the shortest trace and
+the same one every time. A clean ``make model`` takes about eight minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 14 10 10 14
+
+   * - Run
+     - Outcome
+     - States
+     - Time (s)
+     - Threads
+     - State size (bits)
+   * - ``protocol_set``
+     - pass
+     - 1,040,862
+     - 74
+     - 4
+     - 213
+   * - ``protocol_lives``
+     - pass
+     - 565,238
+     - 20
+     - 4
+     - 227
+   * - ``pipeline``
+     - pass
+     - 37,120,084
+     - 165
+     - 4
+     - 314
+   * - ``protocol_merge_always``
+     - pass
+     - 808,677
+     - 28
+     - 4
+     - 227
+   * - ``protocol_header_only``
+     - fails
+     - 9,401
+     - 0
+     - 1
+     - 227
+   * - ``protocol_generation_wrap``
+     - fails
+     - 16,395
+     - 1
+     - 1
+     - 227
+   * - ``protocol_no_flush_ack``
+     - fails
+     - 1,632
+     - 0
+     - 1
+     - 213
+   * - ``protocol_no_refused_record``
+     - fails
+     - 4,444
+     - 0
+     - 1
+     - 213
+   * - ``protocol_pin_when_idle``
+     - fails
+     - 672
+     - 0
+     - 1
+     - 213
+   * - ``pipeline_odd_spacing``
+     - fails
+     - 316
+     - 0
+     - 1
+     - 314
+   * - ``pipeline_credits_at_capture``
+     - fails
+     - 10,559,003
+     - 32
+     - 4
+     - 314
+   * - ``pipeline_page_credit_in_s1``
+     - fails
+     - 106,917
+     - 1
+     - 1
+     - 314
+
+The design as specified passes both models. Every failing run fails with the
+message it is expected to print, and its trace is in its log. The merge-always
+run shows that the back end's replace rule is not what keeps old extents out
+of the cache (see below).
+
+
+What the models decided
+-----------------------
+
+Writing the models forced these choices. Those not yet in the ZMC
+specification or the ZMC interface should be stated there.
+
+* A line is pinned only while its zone has a block in flight in its page.
+  With ``dp == wp`` nothing is pinned, even when the page holds ``dp``. A
+  rule that pins the page holding ``dp`` lets a completion find no way
+  (``protocol_pin_when_idle``).
+* A completion never makes ``dp`` pass the end of a page other than its own,
+  because ``dp`` moves only when the completed block is at ``dp`` and the
+  window is no longer than a page. The sentence in the ZMC interface
+  (Completions) about a page that ``dp`` passes because of a completion in
+  the next page describes a case that cannot occur.
+* The reservation limit must be at least the two pages one append can need.
+  With a limit of one, an append that crosses a page boundary is refused for
+  ever (seen while sizing the lives run). The design's limit of four is safe.
+* The per-extent check of the full generation is what keeps old extents out.
+  A back end that always merges under the mask passes, so its replace rule is
+  not needed for correctness. The fill turnaround bound is not needed either,
+  since the lives run lets a fill wait across all four lives.
+* The full generation must not wrap while a page of an older life of the
+  zone can still come back from the back end. With a 2-bit generation a stale
+  page passes after four advances (``protocol_generation_wrap``). At 24 bits
+  that is 2^24 advances of one zone, by resets with data and core resets. The
+  specification should state this bound and the reason it holds.
+* After power-up the generations are random, so a page stored before the
+  power cycle matches with a chance of 2^-24. The back end should hold no map
+  page across a power cycle. The models do not cover power-up.
+* The victim order within a class does not matter for correctness. LRU is a
+  performance choice.
+* A fill that brings nothing the line lacks takes no way and changes nothing.
+  A lookup matches a queued page of any generation.
+* The host must retry a status 6 append, or reset or finish its zone,
+  because a recorded zone blocks new pages for the others. The model proves
+  only that the record is released when the zone is admitted, reset or
+  finished.
+* In the pipeline, every operation reads the set flags in S0 and is a bypass
+  source in S3, lookups included (they move the LRU order). Unused credits
+  return at the end of S1, and a completion keeps its page credit only when
+  its block is at ``dp``. Returning that credit in S1 in every case loses a
+  page (``pipeline_page_credit_in_s1``).
+
+
+Counterexamples and directed tests
+----------------------------------
+
+Each failing run gives a concrete sequence. Below, the model's trace is
+followed by the directed test that the bench runs at full size. Zones A, B, C
+and D are four zones of one set, 512 apart (for example zones 0, 512, 1024
+and 1536, which share slice 0 and set 0). An append of 256 blocks stands for
+four appends of 64.
+
+Generation compared in the header only (``protocol_header_only``)
+  In the model, zone A appends blocks 0 to 8, one or two at a time, and
+  completes blocks 0 to 4, so page 0 is finished, flushed, stored and
+  acknowledged. Completing block 8 (page 2) evicts the clean page-0 line. A
+  lookup of block 0 misses and the read path fetches page 0. Two core resets
+  follow. A appends one block, the old fill arrives and passes the 1-bit
+  header check, and the completion of block 0 finds the old extent with
+  another base. A lookup of block 0 would now return the old life's address.
+
+  At full size, zone A appends and completes 256 blocks, so page 0 is
+  flushed, and four other pages of the set evict its line. The bench looks up
+  block 0 and holds the map read, then gives 16 core resets (or 16 rounds of
+  append one block, complete and reset). It appends one block to A, delivers
+  the held fill (header bits equal to the zone's, extents of the old full
+  generation) and completes block 0 at a new address. The fill must take
+  nothing and not be counted in ``FILL_DROPPED``, ``EXTENT_CONFLICT`` must
+  stay 0, and a lookup of block 0 must return the new address.
+
+Generation wrap (``protocol_generation_wrap``)
+  In the model this is the same sequence with four core resets, after which
+  the 2-bit full generation equals the old one. There is no bench test,
+  because at 24 bits the wrap needs 2^24 advances. The bound goes into the
+  specification instead.
+
+Page retired before the back end has it (``protocol_no_flush_ack``)
+  In the model, zone A persists its only block. Zone B has page 0 in flight,
+  takes page 1 and completes block 4, which evicts A's dirty line into the
+  flush queue. The page leaves the slice and, without the acknowledgement,
+  frees its entry at once. A lookup of A's block 0 then answers miss while
+  the page is still on its way to the back end, so the fill that follows
+  lacks it.
+
+  At full size, ``fbe_flush_ready`` is held low. A appends and completes one
+  block. B appends 256 blocks and completes block 0, and C and D each append
+  64 blocks and complete block 0, which fills the other three ways (count 3).
+  B appends one more block (count 4) and completes block 256, which evicts
+  A's line. Lookups of A's block 0 must answer retry (4) until the port takes
+  the page and the acknowledgement comes back. After that a lookup misses,
+  and the fill of the stored page makes it mapped with A's address.
+
+Starvation without the refused-zone record (``protocol_no_refused_record``)
+  In the model, with a limit of two pages, zones A and B have one page each in
+  flight. B asks for a second page, is refused and is recorded. B's blocks
+  then complete, and A asks for a second page and is admitted, so B's retry is
+  refused again. With the record, A gets status 6 until B is admitted.
+
+  At full size, B and C each append 256 blocks, complete block 0 and append
+  one more block, so each has two pages in flight and the count is 4. A's
+  append of one block gets status 6 and A is recorded. B completes blocks 1
+  to 255, which frees one page. D's append of one block must get 6 while A is
+  recorded. A's retry is admitted, which clears the record, and D's next
+  retry gets 6 until another page frees.
+
+Page pinned with nothing in flight (``protocol_pin_when_idle``)
+  In the model, zone A persists its only block, so ``dp == wp == 1``. Zone B
+  has page 0 in flight, takes page 1 and completes block 4. B's page-0 line
+  is pinned, and A's line is pinned too under the faulty rule, so the
+  completion finds no way.
+
+  At full size, the set is loaded as in the flush acknowledgement test above,
+  with ``fbe_flush_ready`` high. The completion of B's block 256 must evict
+  A's line, A's page must appear on ``fbe_flush`` and ``CPL_DROPPED`` must
+  stay 0.
+
+Issue at odd spacing (``pipeline_odd_spacing``)
+  In the model, two appends to one zone issue in cycles 0 and 3. The second
+  reads the zone word on the edge on which the first writes it, gets the old
+  word and is given the same offset. A finish followed by an append three
+  cycles later lets the append into a full zone in the same way.
+
+  At full size, two appends to one zone reach the slice three cycles apart
+  and must get offsets 0 and n. A finish and then an append to one zone at the
+  same spacing must give the append status 2. An assertion in the slice
+  checks that operations issue only on even cycles.
+
+Credits checked at capture (``pipeline_credits_at_capture``)
+  In the model, with one way, zones A and B take turns completing blocks, and
+  each completion evicts the other zone's dirty line while no
+  acknowledgement comes back. With three pages queued, one more completion
+  evicts the other zone's dirty line and also finishes its own page. Only one
+  entry was free at issue, so one of the two pages is lost.
+
+  At full size, ``fbe_flush_ready`` is held low while completions in one set
+  evict dirty lines until three pages are queued. Then comes a completion
+  that both evicts a dirty line and finishes its own page, and two cycles
+  later a flush-engine operation (``FLUSH_HIGH`` at 0). The completion must
+  wait for credits. When ``fbe_flush_ready`` rises, every evicted and finished
+  page must appear on ``fbe_flush`` in order, and no lookup may answer miss
+  for a page before the port took it.
+
+Page credit returned in S1 (``pipeline_page_credit_in_s1``)
+  In the model, a zone appends blocks 0 to 3 and completes them in order, one
+  every two cycles. The completion of block 3 is at ``dp`` and finishes the
+  page, but its page credit was returned in S1, so it captures a page it
+  holds no credit for.
+
+  At full size, ``fbe_flush_ready`` is held low with two pages queued. A
+  completion at ``dp`` finishes its page, and two cycles later a fill evicts a
+  dirty line, which would take the credit if S1 had returned it. All four
+  pages must appear on ``fbe_flush`` once the port opens.

@@ -1,0 +1,117 @@
+# Murphi models of the zone and map-page rules and of the slice pipeline, checked with Rumur
+
+RUMUR ?= rumur
+MODEL_CC ?= cc
+MODEL_DIR := build/model
+MODEL_THREADS := 4
+MODEL_TIME_LIMIT := 300
+MODEL_MK := $(lastword $(MAKEFILE_LIST))
+
+# Each run is a model with some constants changed. A run that expects "pass"
+# must find no error; any other expectation is the message its error must print.
+# Failing runs use one thread where that is quick enough, because a single
+# thread gives the shortest trace and the same one every time.
+
+model_protocol_set.source := model/zmc_protocol.m
+model_protocol_set.edits :=
+model_protocol_set.expect := pass
+
+model_protocol_lives.source := model/zmc_protocol.m
+model_protocol_lives.edits := LIVES_RUN=true
+model_protocol_lives.expect := pass
+
+model_pipeline.source := model/zmc_pipeline.m
+model_pipeline.edits :=
+model_pipeline.expect := pass
+
+# the back end's replace rule is not needed once every extent carries the full generation
+model_protocol_merge_always.source := model/zmc_protocol.m
+model_protocol_merge_always.edits := LIVES_RUN=true STORE_REPLACE=false
+model_protocol_merge_always.expect := pass
+
+# rules taken out, each must fail
+model_protocol_header_only.source := model/zmc_protocol.m
+model_protocol_header_only.edits := LIVES_RUN=true CHECK_BASES=false FULL_GENERATION=false
+model_protocol_header_only.expect := completion disagrees with the cached extent
+model_protocol_header_only.threads := 1
+
+model_protocol_generation_wrap.source := model/zmc_protocol.m
+model_protocol_generation_wrap.edits := LIVES_RUN=true CHECK_BASES=false GENERATION_WRAP=true
+model_protocol_generation_wrap.expect := completion disagrees with the cached extent
+model_protocol_generation_wrap.threads := 1
+
+model_protocol_no_flush_ack.source := model/zmc_protocol.m
+model_protocol_no_flush_ack.edits := FLUSH_ACK=false
+model_protocol_no_flush_ack.expect := lookup below dp answers from the current life
+model_protocol_no_flush_ack.threads := 1
+
+model_protocol_no_refused_record.source := model/zmc_protocol.m
+model_protocol_no_refused_record.edits := REFUSED_RECORD=false
+model_protocol_no_refused_record.expect := recorded zone waits only for pages already in flight
+model_protocol_no_refused_record.threads := 1
+
+model_protocol_pin_when_idle.source := model/zmc_protocol.m
+model_protocol_pin_when_idle.edits := PIN_IN_FLIGHT_ONLY=false
+model_protocol_pin_when_idle.expect := completion found no unpinned way
+model_protocol_pin_when_idle.threads := 1
+
+model_pipeline_odd_spacing.source := model/zmc_pipeline.m
+model_pipeline_odd_spacing.edits := FIXED_PHASE=false
+model_pipeline_odd_spacing.expect := S1 zone word differs from transaction order
+model_pipeline_odd_spacing.threads := 1
+
+model_pipeline_credits_at_capture.source := model/zmc_pipeline.m
+model_pipeline_credits_at_capture.edits := CREDITS_AT_ISSUE=false
+model_pipeline_credits_at_capture.expect := flush queue overflow, dirty page lost
+
+model_pipeline_page_credit_in_s1.source := model/zmc_pipeline.m
+model_pipeline_page_credit_in_s1.edits := KEEP_PAGE_CREDIT=false
+model_pipeline_page_credit_in_s1.expect := operation captured more pages than its credits
+model_pipeline_page_credit_in_s1.threads := 1
+
+model_runs := protocol_set protocol_lives pipeline protocol_merge_always \
+  protocol_header_only protocol_generation_wrap protocol_no_flush_ack \
+  protocol_no_refused_record protocol_pin_when_idle \
+  pipeline_odd_spacing pipeline_credits_at_capture pipeline_page_credit_in_s1
+
+model_logs := $(foreach r,$(model_runs),$(MODEL_DIR)/zmc_$(r).log)
+
+# sed edit for NAME=VALUE
+model_edit = -e 's/^  $(word 1,$(subst =, ,$(1))): .*;/  $(word 1,$(subst =, ,$(1))): $(word 2,$(subst =, ,$(1)));/'
+model_edit_check = grep -q '^  $(word 1,$(subst =, ,$(1))): $(word 2,$(subst =, ,$(1)));' $(2)
+
+# generate, compile and run one configuration; the log is kept only when the outcome is the expected one
+define model_run_rule
+$(MODEL_DIR)/zmc_$(1).log: $$(model_$(1).source) $(MODEL_MK)
+	@mkdir -p $(MODEL_DIR)
+	sed -e '' $$(foreach e,$$(model_$(1).edits),$$(call model_edit,$$(e))) $$(model_$(1).source) > $(MODEL_DIR)/zmc_$(1).m
+	$$(foreach e,$$(model_$(1).edits),$$(call model_edit_check,$$(e),$(MODEL_DIR)/zmc_$(1).m) &&) true
+	$(RUMUR) --threads $$(or $$(model_$(1).threads),$(MODEL_THREADS)) --deadlock-detection off --output $(MODEL_DIR)/zmc_$(1).c $(MODEL_DIR)/zmc_$(1).m
+	$(MODEL_CC) -O2 -mcx16 -o $(MODEL_DIR)/zmc_$(1) $(MODEL_DIR)/zmc_$(1).c -lpthread
+	status=0; timeout $(MODEL_TIME_LIMIT) $(MODEL_DIR)/zmc_$(1) > $(MODEL_DIR)/zmc_$(1).out 2>&1 || status=$$$$?; \
+	if [ $$$$status -eq 124 ]; then echo "zmc_$(1): no result within $(MODEL_TIME_LIMIT) s"; exit 1; fi; \
+	if [ "$$(model_$(1).expect)" = pass ]; then \
+	  [ $$$$status -eq 0 ] && grep -q 'No error found' $(MODEL_DIR)/zmc_$(1).out \
+	    || { echo "zmc_$(1): expected no error, see $(MODEL_DIR)/zmc_$(1).out"; exit 1; }; \
+	else \
+	  [ $$$$status -eq 1 ] && grep -qF '$$(model_$(1).expect)' $(MODEL_DIR)/zmc_$(1).out \
+	    || { echo "zmc_$(1): expected the error '$$(model_$(1).expect)', see $(MODEL_DIR)/zmc_$(1).out"; exit 1; }; \
+	fi
+	mv $(MODEL_DIR)/zmc_$(1).out $$@
+endef
+
+$(foreach r,$(model_runs),$(eval $(call model_run_rule,$(r))))
+
+.PHONY: model model-clean
+
+model: $(model_logs)
+	@printf '%-34s %-8s %s\n' run outcome 'states, rules fired, time'
+	@for r in $(model_runs); do \
+	  log=$(MODEL_DIR)/zmc_$$r.log; \
+	  if grep -q 'No error found' $$log; then outcome=pass; else outcome=fails; fi; \
+	  printf '%-34s %-8s %s\n' $$r $$outcome "$$(grep -E 'states, [0-9]+ rules fired' $$log | sed 's/^[[:space:]]*//')"; \
+	done
+	@echo "Every run ended as expected. Failing runs hold their traces in $(MODEL_DIR)/zmc_*.log."
+
+model-clean:
+	rm -f $(foreach r,$(model_runs),$(MODEL_DIR)/zmc_$(r) $(MODEL_DIR)/zmc_$(r).m $(MODEL_DIR)/zmc_$(r).c $(MODEL_DIR)/zmc_$(r).out $(MODEL_DIR)/zmc_$(r).log)

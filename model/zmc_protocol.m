@@ -1,0 +1,799 @@
+-- Zone and map-page rules of one cache set, as messages between host, slice, back end and read path
+
+const
+  -- The set run has two zones of one set in a single life. The lives run has
+  -- one zone with three pages through every generation value.
+  LIVES_RUN: false;
+
+  -- review fixes, each can be switched off to see its failure
+  FULL_GENERATION: true;
+  STORE_REPLACE: true;
+  REFUSED_RECORD: true;
+  FLUSH_ACK: true;
+
+  -- a page is pinned only while its zone has blocks in flight
+  PIN_IN_FLIGHT_ONLY: true;
+
+  -- one life more than the generation counts
+  GENERATION_WRAP: false;
+
+  -- internal check of cached extents, off when a trace that ends at a port is wanted
+  CHECK_BASES: true;
+
+  -- sizes
+  ZONES: (LIVES_RUN ? 1 : 2);
+  WINDOW_BLOCKS: 4;
+  EXTENT_BLOCKS: 2;
+  PAGE_EXTENTS: 2;
+  PAGE_BLOCKS: 4;
+  ZONE_PAGES: (LIVES_RUN ? 3 : 2);
+  ZONE_CAP: ZONE_PAGES * PAGE_BLOCKS;
+  ZONE_GROUPS: ZONE_PAGES * PAGE_EXTENTS;
+  WAYS: 2;
+  RESERVATION_LIMIT: 2;
+  QUEUE_DEPTH: 2;
+  MAX_BLOCKS: 2;
+  NO_VICTIM: 3;
+
+  -- full generation 2 bits, page header 1 bit
+  GENERATIONS: 4;
+  HEADER_GENERATIONS: 2;
+  LIVES: (LIVES_RUN ? (GENERATION_WRAP ? GENERATIONS + 1 : GENERATIONS) : 1);
+
+type
+  Zone: scalarset(ZONES);
+  Block: 0..ZONE_CAP-1;
+  Pointer: 0..ZONE_CAP;
+  PageIndex: 0..ZONE_PAGES-1;
+  ExtentIndex: 0..PAGE_EXTENTS-1;
+  GroupIndex: 0..ZONE_GROUPS-1;
+  Epoch: 0..LIVES-1;
+  Way: scalarset(WAYS);
+  QueueIndex: 0..QUEUE_DEPTH-1;
+  PageCount: 0..RESERVATION_LIMIT;
+  LapBit: 0..1;
+
+  ZoneStateKind: enum { Empty, Open, Full };
+  EntryState: enum { Free, Queued, Sent, Stored };
+  Status: enum { Ok, OverCapacity, ZoneFull, WindowFull };
+  Outcome: enum { Mapped, InFlight, Unwritten, Miss, Retry };
+
+  -- The epoch counts the zone's lives and stands for the physical base. The
+  -- hardware generation is the epoch modulo GENERATIONS.
+  Extent: record
+    valid: boolean;
+    epoch: Epoch;
+  end;
+  Extents: array[ExtentIndex] of Extent;
+
+  ZoneWord: record
+    state: ZoneStateKind;
+    wp: Pointer;
+    dp: Pointer;
+    epoch: Epoch;
+    window: array[0..WINDOW_BLOCKS-1] of LapBit;
+  end;
+
+  Line: record
+    valid: boolean;
+    zone: Zone;
+    page: PageIndex;
+    dirty: boolean;
+    extent: Extents;
+  end;
+
+  MapPage: record
+    valid: boolean;
+    zone: Zone;
+    page: PageIndex;
+    epoch: Epoch;
+    extent: Extents;
+  end;
+
+  QueueEntry: record
+    state: EntryState;
+    map: MapPage;
+  end;
+
+  StoredPage: record
+    valid: boolean;
+    epoch: Epoch;
+    extent: Extents;
+  end;
+
+  Refusal: record
+    valid: boolean;
+    zone: Zone;
+    others: PageCount;
+  end;
+
+var
+  -- slice
+  zone: array[Zone] of ZoneWord;
+  line: array[Way] of Line;
+  reserved: PageCount;
+  refused: Refusal;
+  queue: array[QueueIndex] of QueueEntry;
+
+  -- merger, used only without the flush acknowledgement
+  transit: array[QueueIndex] of MapPage;
+
+  -- back end
+  programmed: array[Zone] of array[Block] of boolean;
+  store: array[Zone] of array[PageIndex] of StoredPage;
+
+  -- read path
+  fill: MapPage;
+
+-- zone, page and cache functions
+
+function pages(dp: Pointer; wp: Pointer): 0..ZONE_PAGES;
+begin
+  if dp = wp then
+    return 0;
+  end;
+  return (wp - 1) / PAGE_BLOCKS - dp / PAGE_BLOCKS + 1;
+end;
+
+function lap(b: Block): LapBit;
+begin
+  return (b / WINDOW_BLOCKS) % 2;
+end;
+
+function persisted(z: Zone; b: Block): boolean;
+begin
+  return zone[z].window[b % WINDOW_BLOCKS] = lap(b);
+end;
+
+-- header bits of a page, and the full generation carried by every extent
+function headerMatch(a: Epoch; b: Epoch): boolean;
+begin
+  return a % HEADER_GENERATIONS = b % HEADER_GENERATIONS;
+end;
+
+function fullMatch(a: Epoch; b: Epoch): boolean;
+begin
+  if FULL_GENERATION then
+    return a % GENERATIONS = b % GENERATIONS;
+  end;
+  return headerMatch(a, b);
+end;
+
+function hasExtent(x: Extents): boolean;
+begin
+  return exists e: ExtentIndex do x[e].valid end;
+end;
+
+function pinned(w: Way): boolean;
+var start: Pointer;
+    dp: Pointer;
+    wp: Pointer;
+begin
+  if !line[w].valid then
+    return false;
+  end;
+  start := line[w].page * PAGE_BLOCKS;
+  dp := zone[line[w].zone].dp;
+  wp := zone[line[w].zone].wp;
+  return (dp < wp | !PIN_IN_FLIGHT_ONLY)
+       & start < wp & start + PAGE_BLOCKS > dp & hasExtent(line[w].extent);
+end;
+
+function holds(w: Way; z: Zone; p: PageIndex): boolean;
+begin
+  return line[w].valid & line[w].zone = z & line[w].page = p;
+end;
+
+function resident(z: Zone; p: PageIndex): boolean;
+begin
+  return exists w: Way do holds(w, z, p) end;
+end;
+
+-- victim classes in order: invalid, clean unpinned, dirty unpinned, none
+function victimClass(w: Way): 0..NO_VICTIM;
+begin
+  if !line[w].valid then
+    return 0;
+  elsif pinned(w) then
+    return NO_VICTIM;
+  elsif !line[w].dirty then
+    return 1;
+  end;
+  return 2;
+end;
+
+function bestClass(): 0..NO_VICTIM;
+var best: 0..NO_VICTIM;
+begin
+  best := NO_VICTIM;
+  for w: Way do
+    if victimClass(w) < best then
+      best := victimClass(w);
+    end;
+  end;
+  return best;
+end;
+
+-- The way a completion or fill of page p works on: the line of the page,
+-- else any way of the best victim class. LRU order picks one of these, so
+-- the model covers every order.
+function serves(v: Way; z: Zone; p: PageIndex): boolean;
+begin
+  if resident(z, p) then
+    return holds(v, z, p);
+  end;
+  return bestClass() = NO_VICTIM | victimClass(v) = bestClass();
+end;
+
+function freeEntries(): 0..QUEUE_DEPTH;
+var count: 0..QUEUE_DEPTH;
+begin
+  count := 0;
+  for q: QueueIndex do
+    if queue[q].state = Free then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function inQueue(z: Zone; p: PageIndex): boolean;
+begin
+  return exists q: QueueIndex do
+    queue[q].state != Free & queue[q].map.zone = z & queue[q].map.page = p
+  end;
+end;
+
+function othersPages(z: Zone): PageCount;
+var count: 0..RESERVATION_LIMIT * 2;
+begin
+  count := 0;
+  for y: Zone do
+    if y != z then
+      count := count + pages(zone[y].dp, zone[y].wp);
+    end;
+  end;
+  return count;
+end;
+
+function totalPages(): 0..RESERVATION_LIMIT * 2;
+var count: 0..RESERVATION_LIMIT * 2;
+begin
+  count := 0;
+  for z: Zone do
+    count := count + pages(zone[z].dp, zone[z].wp);
+  end;
+  return count;
+end;
+
+-- extent e of a map page is present and of the zone's current life
+function current(m: MapPage; e: ExtentIndex): boolean;
+begin
+  return m.valid & m.extent[e].valid & m.extent[e].epoch = zone[m.zone].epoch;
+end;
+
+-- persisted extent still held by the cache, flush path or back end
+function held(z: Zone; g: GroupIndex): boolean;
+var p: PageIndex;
+    e: ExtentIndex;
+    now: Epoch;
+begin
+  p := g / PAGE_EXTENTS;
+  e := g % PAGE_EXTENTS;
+  now := zone[z].epoch;
+  for w: Way do
+    if line[w].valid & line[w].zone = z & line[w].page = p
+       & line[w].extent[e].valid & line[w].extent[e].epoch = now then
+      return true;
+    end;
+  end;
+  for q: QueueIndex do
+    if queue[q].state != Free & queue[q].map.zone = z & queue[q].map.page = p
+       & queue[q].map.epoch = now & current(queue[q].map, e) then
+      return true;
+    end;
+    if transit[q].valid & transit[q].zone = z & transit[q].page = p
+       & transit[q].epoch = now & current(transit[q], e) then
+      return true;
+    end;
+  end;
+  return store[z][p].valid & store[z][p].epoch = now
+       & store[z][p].extent[e].valid & store[z][p].extent[e].epoch = now;
+end;
+
+-- lookup answer of the slice
+function lookup(z: Zone; b: Block): Outcome;
+var p: PageIndex;
+    e: ExtentIndex;
+begin
+  p := b / PAGE_BLOCKS;
+  e := (b / EXTENT_BLOCKS) % PAGE_EXTENTS;
+  if b >= zone[z].wp then
+    return Unwritten;
+  elsif b >= zone[z].dp then
+    return InFlight;
+  elsif exists w: Way do holds(w, z, p) & line[w].extent[e].valid end then
+    return Mapped;
+  elsif inQueue(z, p) then
+    return Retry;
+  end;
+  return Miss;
+end;
+
+-- a lookup below dp: mapped to the current life, or a miss the back end can serve
+function lookupCorrect(z: Zone; g: GroupIndex): boolean;
+var p: PageIndex;
+    e: ExtentIndex;
+    now: Epoch;
+begin
+  p := g / PAGE_EXTENTS;
+  e := g % PAGE_EXTENTS;
+  now := zone[z].epoch;
+  switch lookup(z, g * EXTENT_BLOCKS)
+  case Mapped:
+    return forall w: Way do
+      holds(w, z, p) & line[w].extent[e].valid -> line[w].extent[e].epoch = now
+    end;
+  case Miss:
+    return store[z][p].valid & store[z][p].epoch = now
+         & store[z][p].extent[e].valid & store[z][p].extent[e].epoch = now;
+  else
+    return true;
+  end;
+end;
+
+procedure clearLine(var l: Line);
+begin
+  l.valid := false;
+  l.dirty := false;
+  undefine l.zone;
+  undefine l.page;
+  undefine l.extent;
+end;
+
+procedure clearPage(var m: MapPage);
+begin
+  m.valid := false;
+  undefine m.zone;
+  undefine m.page;
+  undefine m.epoch;
+  undefine m.extent;
+end;
+
+procedure clearEntry(var q: QueueEntry);
+begin
+  q.state := Free;
+  clearPage(q.map);
+end;
+
+procedure popQueue();
+begin
+  for q: 0..QUEUE_DEPTH-2 do
+    queue[q] := queue[q + 1];
+  end;
+  clearEntry(queue[QUEUE_DEPTH - 1]);
+end;
+
+-- flush capture, only for pages with no persisted block at or above dp
+procedure push(w: Way);
+var z: Zone;
+    p: PageIndex;
+    slot: 0..QUEUE_DEPTH;
+begin
+  z := line[w].zone;
+  p := line[w].page;
+  assert forall i: 0..PAGE_BLOCKS-1 do
+    programmed[z][p * PAGE_BLOCKS + i] -> p * PAGE_BLOCKS + i < zone[z].dp
+  end "page flushed with a persisted block at or above dp";
+
+  slot := QUEUE_DEPTH;
+  for q: QueueIndex do
+    if slot = QUEUE_DEPTH & queue[q].state = Free then
+      slot := q;
+    end;
+  end;
+  assert slot < QUEUE_DEPTH "flush queue overflow";
+
+  queue[slot].state := Queued;
+  queue[slot].map.valid := true;
+  queue[slot].map.zone := z;
+  queue[slot].map.page := p;
+  queue[slot].map.epoch := zone[z].epoch;
+  queue[slot].map.extent := line[w].extent;
+  line[w].dirty := false;
+end;
+
+-- back end store: merge under mask within a generation, replace across
+procedure storePage(m: MapPage);
+begin
+  alias s: store[m.zone][m.page] do
+    if s.valid & (fullMatch(s.epoch, m.epoch) | !STORE_REPLACE) then
+      for e: ExtentIndex do
+        if m.extent[e].valid then
+          s.extent[e] := m.extent[e];
+        end;
+      end;
+    else
+      s.valid := true;
+      s.extent := m.extent;
+    end;
+    s.epoch := m.epoch;
+  end;
+end;
+
+procedure clearRefusal();
+begin
+  refused.valid := false;
+  undefine refused.zone;
+  undefine refused.others;
+end;
+
+procedure emptyZone(z: Zone);
+begin
+  zone[z].state := Empty;
+  zone[z].wp := 0;
+  zone[z].dp := 0;
+  for i: 0..WINDOW_BLOCKS-1 do
+    zone[z].window[i] := 1;
+  end;
+  for b: Block do
+    programmed[z][b] := false;
+  end;
+end;
+
+-- append admission
+procedure admit(z: Zone; n: 1..MAX_BLOCKS);
+var status: Status;
+    need: 0..ZONE_PAGES;
+begin
+  alias word: zone[z] do
+    need := 0;
+    if word.state = Full then
+      status := ZoneFull;
+    elsif word.wp + n > ZONE_CAP then
+      status := OverCapacity;
+    elsif word.wp + n - word.dp > WINDOW_BLOCKS then
+      status := WindowFull;
+    else
+      need := pages(word.dp, word.wp + n) - pages(word.dp, word.wp);
+      if REFUSED_RECORD & need > 0 & refused.valid & refused.zone != z then
+        status := WindowFull;
+      elsif reserved + need > RESERVATION_LIMIT then
+        status := WindowFull;
+        assert need <= RESERVATION_LIMIT "append needs more pages than an idle set has";
+        if !refused.valid then
+          refused.valid := true;
+          refused.zone := z;
+          refused.others := othersPages(z);
+        end;
+      else
+        status := Ok;
+      end;
+    end;
+
+    if status = Ok then
+      for b: Block do
+        if b >= word.wp & b < word.wp + n then
+          assert !programmed[z][b] "append address handed out twice";
+        end;
+      end;
+      word.wp := word.wp + n;
+      word.state := (word.wp = ZONE_CAP ? Full : Open);
+      reserved := reserved + need;
+      if refused.valid & refused.zone = z then
+        clearRefusal();
+      end;
+    end;
+  end;
+end;
+
+startstate
+begin
+  for z: Zone do
+    emptyZone(z);
+    zone[z].epoch := 0;
+    for p: PageIndex do
+      store[z][p].valid := false;
+      undefine store[z][p].epoch;
+      undefine store[z][p].extent;
+    end;
+  end;
+  for w: Way do
+    clearLine(line[w]);
+  end;
+  reserved := 0;
+  clearRefusal();
+  for q: QueueIndex do
+    clearEntry(queue[q]);
+    clearPage(transit[q]);
+  end;
+  clearPage(fill);
+end;
+
+-- host commands
+
+ruleset z: Zone; n: 1..MAX_BLOCKS do
+  rule "append"
+    true
+  ==>
+  begin
+    admit(z, n);
+  end;
+end;
+
+ruleset z: Zone do
+  rule "reset"
+    zone[z].dp = zone[z].wp & (zone[z].wp = 0 | zone[z].epoch < LIVES - 1)
+  ==>
+  begin
+    if zone[z].wp > 0 then
+      zone[z].epoch := zone[z].epoch + 1;
+    end;
+    emptyZone(z);
+    for w: Way do
+      if line[w].valid & line[w].zone = z then
+        clearLine(line[w]);
+      end;
+    end;
+    if refused.valid & refused.zone = z then
+      clearRefusal();
+    end;
+  end;
+
+  rule "finish"
+    zone[z].state != Full
+  ==>
+  begin
+    zone[z].state := Full;
+    if refused.valid & refused.zone = z then
+      clearRefusal();
+    end;
+  end;
+end;
+
+-- back end completions, any order; every block of a group reports the group's base
+
+ruleset z: Zone; b: Block; v: Way do
+  rule "complete"
+    b < zone[z].wp & !programmed[z][b] & freeEntries() >= 2 & serves(v, z, b / PAGE_BLOCKS)
+  ==>
+  var p: PageIndex;
+      e: ExtentIndex;
+      oldDp: Pointer;
+  begin
+    p := b / PAGE_BLOCKS;
+    e := (b / EXTENT_BLOCKS) % PAGE_EXTENTS;
+    assert b >= zone[z].dp & !persisted(z, b) "completion of a persisted block";
+
+    -- hit or victim, on the pins before this completion
+    if !holds(v, z, p) then
+      assert victimClass(v) < NO_VICTIM "completion found no unpinned way";
+      if line[v].valid & line[v].dirty then
+        push(v);
+      end;
+      clearLine(line[v]);
+      line[v].valid := true;
+      line[v].zone := z;
+      line[v].page := p;
+      for i: ExtentIndex do
+        line[v].extent[i].valid := false;
+      end;
+    end;
+
+    -- window merge and contiguity scan
+    programmed[z][b] := true;
+    alias word: zone[z] do
+      word.window[b % WINDOW_BLOCKS] := lap(b);
+      oldDp := word.dp;
+      while word.dp < word.wp & persisted(z, word.dp) do
+        word.dp := word.dp + 1;
+      end;
+      assert forall i: Block do
+        programmed[z][i] = (i < word.dp | i < word.wp & persisted(z, i))
+      end & (word.dp < word.wp -> !programmed[z][word.dp])
+        "dp moved over a block that is not persisted, or stopped short";
+    end;
+
+    -- extent merge
+    if line[v].extent[e].valid then
+      assert line[v].extent[e].epoch = zone[z].epoch "completion disagrees with the cached extent";
+    else
+      line[v].extent[e].valid := true;
+      line[v].extent[e].epoch := zone[z].epoch;
+      line[v].dirty := true;
+    end;
+
+    reserved := reserved - (pages(oldDp, zone[z].wp) - pages(zone[z].dp, zone[z].wp));
+
+    -- own page finished; a window no longer than a page lets dp pass no other page end
+    assert zone[z].dp < (p + 2) * PAGE_BLOCKS "dp passed the end of a page it did not complete";
+    if oldDp < (p + 1) * PAGE_BLOCKS & zone[z].dp >= (p + 1) * PAGE_BLOCKS & line[v].dirty then
+      push(v);
+    end;
+  end;
+end;
+
+-- read path: a lookup that misses fetches the page from the back end
+
+ruleset z: Zone; p: PageIndex do
+  rule "fetch missed page"
+    !fill.valid & store[z][p].valid
+    & exists g: 0..PAGE_EXTENTS-1 do lookup(z, (p * PAGE_EXTENTS + g) * EXTENT_BLOCKS) = Miss end
+  ==>
+  begin
+    fill.valid := true;
+    fill.zone := z;
+    fill.page := p;
+    fill.epoch := store[z][p].epoch;
+    fill.extent := store[z][p].extent;
+  end;
+end;
+
+-- fill from the back end, at any later time
+
+ruleset v: Way do
+  rule "fill"
+    fill.valid & freeEntries() >= 1 & serves(v, fill.zone, fill.page)
+  ==>
+  var z: Zone;
+      take: Extents;
+  begin
+    z := fill.zone;
+    if headerMatch(fill.epoch, zone[z].epoch) then
+      for e: ExtentIndex do
+        take[e] := fill.extent[e];
+        if take[e].valid & (!fullMatch(take[e].epoch, zone[z].epoch)
+                            | holds(v, z, fill.page) & line[v].extent[e].valid) then
+          take[e].valid := false;
+          undefine take[e].epoch;
+        end;
+      end;
+
+      -- merge into the line, or install in a victim way; with none the fill is dropped
+      if holds(v, z, fill.page) then
+        for e: ExtentIndex do
+          if take[e].valid then
+            line[v].extent[e] := take[e];
+          end;
+        end;
+      elsif hasExtent(take) & victimClass(v) < NO_VICTIM then
+        if line[v].valid & line[v].dirty then
+          push(v);
+        end;
+        clearLine(line[v]);
+        line[v].valid := true;
+        line[v].zone := z;
+        line[v].page := fill.page;
+        line[v].extent := take;
+      end;
+    end;
+    clearPage(fill);
+  end;
+end;
+
+-- flush engine, any dirty unpinned line
+
+ruleset w: Way do
+  rule "flush engine"
+    line[w].valid & line[w].dirty & !pinned(w) & freeEntries() >= 1
+  ==>
+  begin
+    push(w);
+  end;
+end;
+
+-- flush port, merger and back end
+
+rule "send page"
+  (exists q: QueueIndex do queue[q].state = Queued end)
+  & (FLUSH_ACK | !transit[QUEUE_DEPTH - 1].valid)
+==>
+var slot: 0..QUEUE_DEPTH;
+    placed: boolean;
+begin
+  slot := QUEUE_DEPTH;
+  for q: QueueIndex do
+    if slot = QUEUE_DEPTH & queue[q].state = Queued then
+      slot := q;
+    end;
+  end;
+  if FLUSH_ACK then
+    queue[slot].state := Sent;
+  else
+    -- entry and credit freed as the page leaves the slice
+    assert slot = 0 "flush queue out of order";
+    placed := false;
+    for t: QueueIndex do
+      if !placed & !transit[t].valid then
+        transit[t] := queue[0].map;
+        placed := true;
+      end;
+    end;
+    popQueue();
+  end;
+end;
+
+rule "back end takes page"
+  (FLUSH_ACK & exists q: QueueIndex do queue[q].state = Sent end)
+  | (!FLUSH_ACK & transit[0].valid)
+==>
+var slot: 0..QUEUE_DEPTH;
+begin
+  if FLUSH_ACK then
+    slot := QUEUE_DEPTH;
+    for q: QueueIndex do
+      if slot = QUEUE_DEPTH & queue[q].state = Sent then
+        slot := q;
+      end;
+    end;
+    storePage(queue[slot].map);
+    queue[slot].state := Stored;
+  else
+    storePage(transit[0]);
+    for t: 0..QUEUE_DEPTH-2 do
+      transit[t] := transit[t + 1];
+    end;
+    clearPage(transit[QUEUE_DEPTH - 1]);
+  end;
+end;
+
+rule "flush ack"
+  FLUSH_ACK & queue[0].state = Stored
+==>
+begin
+  popQueue();
+end;
+
+-- core reset: slice, merger and flush path cleared; store and fills in flight kept
+
+rule "core reset"
+  forall z: Zone do zone[z].epoch < LIVES - 1 end
+==>
+begin
+  for z: Zone do
+    emptyZone(z);
+    zone[z].epoch := zone[z].epoch + 1;
+  end;
+  for w: Way do
+    clearLine(line[w]);
+  end;
+  reserved := 0;
+  clearRefusal();
+  for q: QueueIndex do
+    clearEntry(queue[q]);
+    clearPage(transit[q]);
+  end;
+end;
+
+-- invariants
+
+invariant "window agrees with the blocks in flight"
+  forall z: Zone do forall i: 0..WINDOW_BLOCKS-1 do
+    zone[z].dp + i < zone[z].wp -> persisted(z, zone[z].dp + i) = programmed[z][zone[z].dp + i]
+  end end;
+
+invariant "lookup below dp answers from the current life"
+  forall z: Zone do forall g: GroupIndex do
+    g * EXTENT_BLOCKS < zone[z].dp -> lookupCorrect(z, g)
+  end end;
+
+invariant "reservation count equals pages in flight"
+  reserved = totalPages();
+
+invariant "no dirty page lost"
+  forall z: Zone do forall g: GroupIndex do
+    (exists i: 0..EXTENT_BLOCKS-1 do programmed[z][g * EXTENT_BLOCKS + i] end) -> held(z, g)
+  end end;
+
+invariant "cached extents belong to the zone's current life"
+  CHECK_BASES ->
+    forall w: Way do forall e: ExtentIndex do
+      line[w].valid & line[w].extent[e].valid -> line[w].extent[e].epoch = zone[line[w].zone].epoch
+    end end;
+
+invariant "recorded zone waits only for pages already in flight"
+  refused.valid -> othersPages(refused.zone) <= refused.others;
+
+liveness "in-flight blocks and flush queue can drain"
+  (forall z: Zone do zone[z].dp = zone[z].wp end)
+  & (forall q: QueueIndex do queue[q].state = Free end);
