@@ -99,6 +99,10 @@ simulate_gates = $(SIM_TOOL) sim -nospecify -f $(1) --top $(2) --seed $(3) --thr
 simulate_random_start = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) --threads $(TOOL_THREADS) \
                         --two-state=random:$(3) --two-state-module $(4) $(5) > $(6) 2>&1
 
+# The bench's run with every signal of the design dumped to a VCD, for power:
+# $(call simulate_bench_vcd,PLUSARGS,VCD,LOG)
+simulate_bench_vcd = $(SIM_TOOL) sim -f tb/zmc_bench.f --top zmc_tb $(BENCH_SIM_FLAGS) $(1) -vcd $(2) > $(3) 2>&1
+
 comma := ,
 empty :=
 space := $(empty) $(empty)
