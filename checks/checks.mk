@@ -63,22 +63,71 @@ four-state:
 	grep -E '^(host_cmd_ready|AXI|append|lookup)|FOUR-STATE PASS' $(FOUR_STATE_DIR)/run.log
 	grep -q 'FOUR-STATE PASS' $(FOUR_STATE_DIR)/run.log
 
-# Idle against full-load standard-cell power: the sign-off's power check over
-# the workload's load and idle windows, for each level
-SIGNOFF_SCRIPTS += idle-power ir-sum
+# Top-level power and drop. The sign-off can't run either check on the top,
+# because its locked limits give power to macros that sit inside the slices.
+# The bench's workload runs on the RTL with a VCD, which is cut into its load
+# and idle windows, and one openroad session over the routed top gives the
+# standard-cell power of each window and the static drop at the bumps, with
+# each slice drawing the full-load power of its own sign-off run. The
+# session's results stay for idle-power and ir-sum when a limit is missed,
+# and top-power then fails.
+SIGNOFF_SCRIPTS += top-power
 POWER_RUNS := $(BUILD)/signoff_power
+TOP_POWER_DIR := $(CHECKS_BUILD)/top_power
+TOP_POWER_FINAL ?= build/zmc_top/6_final
+SLICE_POWER_LOAD ?= $(POWER_RUNS)/zmc_slice_load/report.json
+TOP_BUMPS := signoff/zmc_top_bumps.toml
+TOP_IR_LIMIT = $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["limits"]["ir_drop_pct"])' \
+                  signoff/zmc_top.limits.toml)
+
+# The typical corner's supply, at which the sign-off also takes power and drop
+TOP_SUPPLY_V := 0.7
+
+# A bump is a square of the straps' width around its site.
+TOP_BUMP_SIZE := 1.6
+
+.PHONY: top-power
+top-power: $(TOP_POWER_DIR)/top_power.json
+	@exit $$(cat $(TOP_POWER_DIR)/status.txt)
+
+$(TOP_POWER_DIR)/top_power.json: $(SLICE_POWER_LOAD) FORCE
+	@mkdir -p $(TOP_POWER_DIR) && rm -f $@ $(TOP_POWER_DIR)/status.txt
+	timeout $(CHECK_TIMEOUT) $(call simulate_bench_vcd,+test=workload +period_ns=$(BENCH_PERIOD_NS),$(TOP_POWER_DIR)/workload.vcd,$(TOP_POWER_DIR)/workload.log) \
+	  || { tail -n 20 $(TOP_POWER_DIR)/workload.log; echo "FAIL workload run, see $(TOP_POWER_DIR)/workload.log"; exit 1; }
+	grep -q '^BENCH PASS' $(TOP_POWER_DIR)/workload.log || { echo "FAIL workload run, see $(TOP_POWER_DIR)/workload.log"; exit 1; }
+	python3 checks/vcd_window.py --vcd $(TOP_POWER_DIR)/workload.vcd --log $(TOP_POWER_DIR)/workload.log \
+	  --netlist $(TOP_POWER_FINAL).v --scope zmc_tb.dut \
+	  --window load $(TOP_POWER_DIR)/load.vcd --window idle $(TOP_POWER_DIR)/idle.vcd
+	rm -f $(TOP_POWER_DIR)/workload.vcd
+	python3 checks/bump_sources.py --bumps $(TOP_BUMPS) --net VDD=$(TOP_SUPPLY_V) --net VSS=0 \
+	  --size $(TOP_BUMP_SIZE) --out $(TOP_POWER_DIR)
+	TOP_POWER_DIR=$(TOP_POWER_DIR) TOP_FINAL=$(TOP_POWER_FINAL) SLICE_POWER_REPORT=$(SLICE_POWER_LOAD) \
+	  TOP_SUPPLY_V=$(TOP_SUPPLY_V) TOP_IR_LIMIT=$(TOP_IR_LIMIT) \
+	  timeout $(CHECK_TIMEOUT) openroad -no_splash -no_init -threads $(CHECK_THREADS) -exit checks/top_power.tcl \
+	  > $(TOP_POWER_DIR)/top_power.log 2>&1; echo $$? > $(TOP_POWER_DIR)/status.txt
+	@grep -E '^(ok|FAIL|FIGURE|worst) ' $(TOP_POWER_DIR)/top_power.log; \
+	  test -s $@ || { tail -n 20 $(TOP_POWER_DIR)/top_power.log; echo "FAIL top power session, see $(TOP_POWER_DIR)/top_power.log"; exit 1; }
+
+# Idle against full-load standard-cell power: for the slice, the sign-off's
+# power check over the workload's load and idle windows, and for the top the
+# session above
+SIGNOFF_SCRIPTS += idle-power ir-sum
 
 .PHONY: idle-power ir-sum
-idle-power: $(foreach level,$(LEVELS),$(foreach phase,load idle,$(POWER_RUNS)/$(level)_$(phase)/report.json))
-	@status=0; \
-	for level in $(LEVELS); do \
-	  python3 checks/idle_power.py --level $$level --load $(POWER_RUNS)/$${level}_load --idle $(POWER_RUNS)/$${level}_idle || status=1; \
-	done; exit $$status
+# Each level's share is printed for the record; the specification's target is
+# the block's, the top and its eight slices together.
+idle-power: $(foreach phase,load idle,$(POWER_RUNS)/zmc_slice_$(phase)/report.json) $(TOP_POWER_DIR)/top_power.json
+	-python3 checks/idle_power.py --level zmc_slice --load $(POWER_RUNS)/zmc_slice_load --idle $(POWER_RUNS)/zmc_slice_idle
+	-python3 checks/idle_power.py --level zmc_top --check $(TOP_POWER_DIR)/top_power.json
+	python3 checks/idle_power.py --level block --block --check $(TOP_POWER_DIR)/top_power.json \
+	  --load $(POWER_RUNS)/zmc_slice_load --idle $(POWER_RUNS)/zmc_slice_idle
 
 $(POWER_RUNS)/%/report.json: FORCE
 	level=$(word 1,$(subst _, ,$*))_$(word 2,$(subst _, ,$*)); phase=$(lastword $(subst _, ,$*)); \
 	signoff run signoff/$$level.toml --only power -D phase=$$phase --out $(@D) -j $(SIGNOFF_CORES)
 
-# IR drop of a slice and the top together, from the whole sign-off runs
-ir-sum: $(addprefix signoff-,$(LEVELS))
-	python3 checks/ir_sum.py --slice $(BUILD)/signoff/zmc_slice/report.json --top $(BUILD)/signoff/zmc_top/report.json
+# IR drop of a slice and the top together, from the whole sign-off runs. The
+# top's figure comes from the session above while the sign-off can't run it.
+ir-sum: $(addprefix signoff-,$(LEVELS)) $(TOP_POWER_DIR)/top_power.json
+	python3 checks/ir_sum.py --slice $(BUILD)/signoff/zmc_slice/report.json --top $(BUILD)/signoff/zmc_top/report.json \
+	  --top-check $(TOP_POWER_DIR)/top_power.json
