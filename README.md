@@ -1,0 +1,128 @@
+# Athwart-ZMC: zone map cache of an SSD controller
+
+The zone map cache (ZMC) hands out zone-append addresses, tracks which blocks
+of each zone the flash has programmed, and caches each zone's extent map. It
+takes commands from the host front end, program completions and map-page
+fills from the flash back end, and lookups from the read path, and returns
+append addresses, lookup results and dirty map pages to flush. It is built in
+ASAP7 at 1.15 GHz (870 ps) as two levels: `zmc_slice`, a hardened partition
+with 256 zones and ten SRAM macros, placed eight times, and `zmc_top`, the
+spine with the distributor, the mergers and the AXI4-Lite register block.
+
+![Routed top level: eight slices around the spine](doc/figures/zmc_top_final.png)
+
+## Status
+
+The slice is signed off: `signoff run signoff/zmc_slice.toml` gives
+SIGNOFF PASS on the layout of commit 7695048 (RTL frozen at f3c785c). The
+top is not signed off. The whole top run on the layout of commit 4d78d1b passes 26 checks and fails `levels` only because the slice's passing run predated a change of a top RTL file in the slice's bench list; the slice's rerun passes and `levels` then passes (build/signoff_runs/top_levels). Its `power` and `ir` checks cannot run, because the specification's top limits give macro power figures for SRAMs that sit inside the slices (listed open), and the project's stand-in finds the top's static drop at 4.16% against its 2.0% share, a miss.
+
+The kit update after sign-off and its ECO have not been started. The RTL is
+frozen (runs/rtl_freeze.rst); open items are listed in `signoff/pending`
+and under "Open items" below.
+
+## Targets and results
+
+Sign-off figures are those of the whole runs named in the table; the
+project's own checks are in `checks/` and `flow/checks/`. Runs are recorded
+in `runs/` (`runs/runs.csv`, one record a run).
+
+| target | limit | measured | source |
+|---|---|---|---|
+| setup slack, SS with 5% OCV and 26 ps uncertainty | >= 0 at 870 ps | slice +16.2 ps, top +38.1 ps | sign-off `slack` |
+| hold slack, FF, 8 ps uncertainty | >= 0 | slice +2.9 ps, top +9.3 ps | sign-off `slack` |
+| flat timing across the hierarchy, both modes | >= 0 | func setup +13.0 ps, hold +6.9 ps; shift hold +8.1 ps | `make flat-timing` on 4d78d1b |
+| operations accepted per slice per 1000 cycles | >= 500 | 500 | bench workload, sign-off figure |
+| uncontended append latency | <= 9 cycles | 8 | bench workload, sign-off figure |
+| SLVT share of cells | <= 35% | slice 3.5%, top 10.8% | `make slvt` on 4d78d1b |
+| idle standard-cell power of the block | <= 15% of full load | 4.2% (3.53 of 83.98 mW) | `make idle-power`, runs/top_power_1.rst |
+| static IR drop, slice + top | <= 3% (1.0% + 2.0%) | slice 0.87%, top 4.16% (miss) | sign-off `ir` (slice), `make top-power` (top) |
+| slice utilisation (cells and taps over free core) | 62% | 57.2% | slice floorplan check on the routed slice |
+| channels between slices | <= 12 um | 10.03 um | top floorplan check |
+| die | 2:1 | 604.8 x 302.4 um | top floorplan check |
+| line and branch coverage | >= 90% | 100% and 100% at both levels | sign-off `coverage` |
+| mutants caught | 26 of 30, 14 of 20 in control | slice 30 and 17, top 29 and 19 | sign-off `mutants` |
+| placed instances | about 320,000 | 25,316 a slice, 45,168 at the top, 247,696 in all | sign-off `placement`, `make slvt` |
+
+At the first synthesis the slice had 19,917 cells and the top 26,830
+(runs/synthesis.rst, runs synth_slice_1 and synth_top_1). `WINDOW_BLOCKS` is
+256, its largest value: the slice stays well below the planned 36,000
+instances, and 128 would take it further away. Placed at 870 ps with scan
+flops and clock gates in, the slice reached WNS +36.1 ps and TNS 0
+(slice_place_4 on dcd7703) and the top WNS +75.2 ps and TNS 0 (top_place_3
+on dcd7703), against the trial target of -44 ps.
+
+## Open items
+
+- The top's static IR drop is 4.16% on VSS and 3.12% on VDD at full load
+  (stand-in check `make top-power`, runs/top_power_1.rst) against the top's
+  2.0% share; slice and top add to 5.03% against 3%. The worst points are the
+  slices' supply terminals, each slice drawing about 84 mA. A denser M7 and
+  M8/M9 mesh is being tried; this is its first attempt.
+- The sign-off command's `power` and `ir` checks cannot run on the top: the
+  specification's top limits give `power.macro_mw` for the three SRAM types,
+  which are macros of the slices, not of the top's layout, and the command
+  stops on an entry that names none. The rows stand in `signoff/pending`;
+  `make top-power` stands in for both.
+- Slice utilisation is 57.2% against the 62% target. The core was sized at
+  54% before the clock tree and repair, which added less than expected.
+  The 3,789 um2 of cells and taps fill 62% of 6,111 um2 of rows; with the
+  8,148 um2 of macros, halos and gaps unchanged the core becomes 14,259 um2,
+  about 133.7 x 106.6 um at today's aspect.
+- The placed design has about 248,000 instances against the planned 320,000.
+  `WINDOW_BLOCKS` is already at its largest value, and the design is neither
+  padded nor cut.
+- Model-checking counterexamples `pin_when_idle` and `page_credit_in_s1`
+  (doc/model_checking.rst) have no directed bench test of their own yet; the
+  random and backpressure runs exercise the same paths without aiming at them.
+- The kit update (banned fractional-drive cells and SLVT sequentials, higher
+  wire capacitance) and its ECO are not started. Synthesis and repair already
+  bar the fractional drives; the slice holds 12 SLVT scan flops and 5 SLVT
+  clock gates, the top 160 and 73.
+- The sign-off figures that involve a macro rest on its typical-only Liberty
+  and are estimates.
+
+## Building and testing
+
+The test command is `make ci`, which `.ci/run` calls after installing its
+packages. It lints the RTL, runs the reference model's unit tests and
+regenerates the directed cases, runs the four-state reset simulation, runs
+the sign-off command's lock, design, bench, coverage and mutant checks on
+both levels, synthesizes both levels, takes both through the full flow to
+detailed routing with their floorplan and route checks (which fail on an
+unrouted net, a router violation or negative slack that `signoff/pending`
+does not list), proves the last netlists equal to the RTL, runs the early
+sign-off on the placed databases, shifts every scan chain and counts the
+SLVT share.
+
+| target | what it does |
+|---|---|
+| `make bench` | every bench run in Verilator, with the FIGURE lines |
+| `make model` | the two Murphi models (outside CI, about 8 minutes) |
+| `make synth-slice synth-top` | synthesis of each level |
+| `make slice-route top-route` | each level to its routed database |
+| `make slice-gds top-gds` | the merged GDS of each level |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels |
+| `make signoff` | the whole sign-off of both levels and the project's own checks |
+| `make figures` | the layout pictures in `doc/figures` |
+
+`build/` is a link to a folder outside the checkout. Every stage is redone
+when the content of its inputs changes, so a fresh checkout rebuilds what it
+needs and a kept build folder is reused.
+
+## Tools
+
+Synthesis, place and route, simulation and equivalence use the installed
+tools named in `tools/README.rst`, which also says which tool runs each step;
+all their command lines are in `tools/`. The project also needs the installed
+`signoff` command, which is its sign-off: a level is signed off only when it
+prints SIGNOFF PASS. OpenROAD draws the pictures and times the flat design,
+and KLayout merges the GDS. Rumur checks the Murphi models.
+
+## Documents
+
+`doc/specification.rst` is the specification with its floorplan and clocking,
+`doc/interface.rst` what is seen at the ports and registers,
+`doc/integration.rst` the integration notes, `doc/design_review.rst` the
+review table, `doc/verification.rst` the test plan and
+`doc/model_checking.rst` the protocol and pipeline models.
