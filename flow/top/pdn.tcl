@@ -22,11 +22,16 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 1.2
-# The M9 offset puts two straps of each rail 5 um either side of each of its
-# bump sites below.
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 3.92
+# Each slice draws about 84 mA at full load through the M7 straps that cross
+# it. With M7 pairs every 10.8 um and 1.6 um straps on M8 and M9 every 10 um
+# the drop at full load was 4.2% at the slices' supply pins, against the
+# top's 2.0%. M7 now has a pair every 5.4 um, and M8 and M9 carry straps of
+# their widest, 2.0 um, every 8 um. Only power uses M8 and M9.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.64 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 1.0
+# The M9 offset keeps a strap of each rail within a pad's half width of every
+# bump site below.
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 3.72
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -44,8 +49,9 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 pdngen
 
 # Bump sites for the static drop analysis. Each rail has a bump every 50 um in
-# x and y, VDD at odd multiples of 25 um and VSS at even ones, so the two
-# rails form a checkerboard. A bump feeds its net's M9 straps under its 16 um
+# x and y, VDD from 13 um and VSS from 38 um, so the two rails form a
+# checkerboard with as many bumps each. VSS from 50 um left it a row short
+# along the north edge. A bump feeds its net's M9 straps under its 16 um
 # pad, at the pad's middle and at both of its edges.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -57,7 +63,7 @@ set pad_half 8.0
 
 file mkdir $build_dir/reports
 set sources [open $build_dir/reports/power_sources.toml w]
-foreach net_name {VDD VSS} first {25.0 50.0} {
+foreach net_name {VDD VSS} first {13.0 38.0} {
     set straps {}
     foreach wire [[$block findNet $net_name] getSWires] {
         foreach box [$wire getWires] {
