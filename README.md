@@ -15,7 +15,7 @@ spine with the distributor, the mergers and the AXI4-Lite register block.
 
 The slice is signed off: `signoff run signoff/zmc_slice.toml` gives
 SIGNOFF PASS on the layout of commit 7695048 (RTL frozen at f3c785c). The
-top is not signed off. The whole top run on the layout of commit 4d78d1b passes 26 checks and fails `levels` only because the slice's passing run predated a change of a top RTL file in the slice's bench list; the slice's rerun passes and `levels` then passes (build/signoff_runs/top_levels). Its `power` and `ir` checks cannot run, because the specification's top limits give macro power figures for SRAMs that sit inside the slices (listed open), and the project's stand-in finds the top's static drop at 4.16% against its 2.0% share, a miss.
+top is not signed off. The whole top run on the layout of commit 4d78d1b (the grid before ce6940a) passes 26 checks and fails `levels` only because the slice's passing run predated a change of a top RTL file in the slice's bench list; the slice's rerun passes and `levels` then passes (build/signoff_runs/top_levels). The grid change of ce6940a has not yet had a whole top run of its own. The top's `power` and `ir` checks cannot run, because the specification's top limits give macro power figures for SRAMs that sit inside the slices (listed open), and the project's stand-in finds the top's static drop at 2.33% against its 2.0% share, a miss.
 
 The kit update after sign-off and its ECO have not been started. The RTL is
 frozen (runs/rtl_freeze.rst); open items are listed in `signoff/pending`
@@ -29,14 +29,14 @@ in `runs/` (`runs/runs.csv`, one record a run).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup slack, SS with 5% OCV and 26 ps uncertainty | >= 0 at 870 ps | slice +16.2 ps, top +38.1 ps | sign-off `slack` |
-| hold slack, FF, 8 ps uncertainty | >= 0 | slice +2.9 ps, top +9.3 ps | sign-off `slack` |
+| setup slack, SS with 5% OCV and 26 ps uncertainty | >= 0 at 870 ps | slice +16.2 ps, top +38.1 ps | sign-off `slack`, top on 4d78d1b |
+| hold slack, FF, 8 ps uncertainty | >= 0 | slice +2.9 ps, top +9.3 ps | sign-off `slack`, top on 4d78d1b |
 | flat timing across the hierarchy, both modes | >= 0 | func setup +13.0 ps, hold +6.9 ps; shift hold +8.1 ps | `make flat-timing` on 4d78d1b |
 | operations accepted per slice per 1000 cycles | >= 500 | 500 | bench workload, sign-off figure |
 | uncontended append latency | <= 9 cycles | 8 | bench workload, sign-off figure |
 | SLVT share of cells | <= 35% | slice 3.5%, top 10.8% | `make slvt` on 4d78d1b |
 | idle standard-cell power of the block | <= 15% of full load | 4.2% (3.53 of 83.98 mW) | `make idle-power`, runs/top_power_1.rst |
-| static IR drop, slice + top | <= 3% (1.0% + 2.0%) | slice 0.87%, top 4.16% (miss) | sign-off `ir` (slice), `make top-power` (top) |
+| static IR drop, slice + top | <= 3% (1.0% + 2.0%) | slice 0.87%, top 2.33% (miss; 4.16% before the grid change) | sign-off `ir` (slice), `make top-power` on ce6940a (top, runs/top_power_2.rst) |
 | slice utilisation (cells and taps over free core) | 62% | 57.2% | slice floorplan check on the routed slice |
 | channels between slices | <= 12 um | 10.03 um | top floorplan check |
 | die | 2:1 | 604.8 x 302.4 um | top floorplan check |
@@ -54,11 +54,12 @@ on dcd7703), against the trial target of -44 ps.
 
 ## Open items
 
-- The top's static IR drop is 4.16% on VSS and 3.12% on VDD at full load
-  (stand-in check `make top-power`, runs/top_power_1.rst) against the top's
-  2.0% share; slice and top add to 5.03% against 3%. The worst points are the
-  slices' supply terminals, each slice drawing about 84 mA. A denser M7 and
-  M8/M9 mesh is being tried; this is its first attempt.
+- The top's static IR drop is 2.33% on VDD and 2.24% on VSS at full load
+  (stand-in check `make top-power`, runs/top_power_2.rst) against the top's
+  2.0% share; slice and top add to 3.2% against 3%. A denser M7, the widest
+  M8 and M9 straps and a symmetric bump pattern brought it down from 4.16%.
+  The rest lies at the slices' supply terminals, each slice drawing about
+  84 mA; denser M7 straps over the slices alone are the next step.
 - The sign-off command's `power` and `ir` checks cannot run on the top: the
   specification's top limits give `power.macro_mw` for the three SRAM types,
   which are macros of the slices, not of the top's layout, and the command
