@@ -40,5 +40,9 @@ top still misses its 2.0% share by 0.33 points, and slice and top add to
 (u_slice1 at 228.2, 243.7 um). The next step would be denser M7 straps over
 the slices alone, where few signals cross.
 
+The same run gives the top's standard-cell power as 8.52 mW at full load and
+2.28 mW at idle. With the eight slices (9.40 and 0.14 mW each) the block reads
+3.40 of 83.75 mW at idle, 4.1% against 15%.
+
 Not run here: the sign-off's own drop analysis, which cannot run on the top
 (signoff/pending), and current density.

@@ -35,7 +35,7 @@ in `runs/` (`runs/runs.csv`, one record a run).
 | operations accepted per slice per 1000 cycles | >= 500 | 500 | bench workload, sign-off figure |
 | uncontended append latency | <= 9 cycles | 8 | bench workload, sign-off figure |
 | SLVT share of cells | <= 35% | slice 3.5%, top 10.8% | `make slvt` on 4d78d1b |
-| idle standard-cell power of the block | <= 15% of full load | 4.2% (3.53 of 83.98 mW) | `make idle-power`, runs/top_power_1.rst |
+| idle standard-cell power of the block | <= 15% of full load | 4.1% (3.40 of 83.75 mW) | `make idle-power` on ce6940a, runs/top_power_2.rst |
 | static IR drop, slice + top | <= 3% (1.0% + 2.0%) | slice 0.87%, top 2.33% (miss; 4.16% before the grid change) | sign-off `ir` (slice), `make top-power` on ce6940a (top, runs/top_power_2.rst) |
 | slice utilisation (cells and taps over free core) | 62% | 57.2% | slice floorplan check on the routed slice |
 | channels between slices | <= 12 um | 10.03 um | top floorplan check |
