@@ -25,15 +25,15 @@ zmc_top,bench_load_end_ns,5907
 zmc_top,bench_load_start_ns,2425
 zmc_top,bench_slice_ops_per_kcycle,500
 zmc_top,bench_slice_ops_with_fills_per_kcycle,410
-zmc_top,cell_area_um2,6337.49
+zmc_top,cell_area_um2,6226.35
 zmc_top,core_area_um2,180937
 zmc_top,die_area_um2,182892
 zmc_top,excepted_endpoints,8
 zmc_top,exceptions,8
-zmc_top,hold_slack_ns,0.009304
+zmc_top,hold_slack_ns,0.004691
 zmc_top,max_delays_ns,2.61
 zmc_top,period_ns,0.87
-zmc_top,setup_slack_ns,0.038078
+zmc_top,setup_slack_ns,0.035111
 zmc_top,synth_cells,23997
 zmc_top,timed_endpoints,42726
-zmc_top,wire_length_um,761350
+zmc_top,wire_length_um,759522

@@ -82,5 +82,10 @@ coverage, lines          100%        100%
 mutants                  30 and 17   29 and 19
 =======================  ==========  ==========
 
-Not run: the kit update's ECO, and a whole top run after the slice's rerun
-(only its levels check was repeated).
+After the top's grid change (ce6940a, runs/top_power_2.rst) the whole top run
+was repeated on the new layout. It gives SIGNOFF OPEN: 27 checks pass,
+levels included, and only power and ir stay open. Setup slack is +35.1 ps
+at SS and hold +4.7 ps at FF, with 44,113 placed cells
+(runs/signoff_zmc_top.txt).
+
+Not run: the kit update's ECO.

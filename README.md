@@ -15,7 +15,11 @@ spine with the distributor, the mergers and the AXI4-Lite register block.
 
 The slice is signed off: `signoff run signoff/zmc_slice.toml` gives
 SIGNOFF PASS on the layout of commit 7695048 (RTL frozen at f3c785c). The
-top is not signed off. The whole top run on the layout of commit 4d78d1b (the grid before ce6940a) passes 26 checks and fails `levels` only because the slice's passing run predated a change of a top RTL file in the slice's bench list; the slice's rerun passes and `levels` then passes (build/signoff_runs/top_levels). The grid change of ce6940a has not yet had a whole top run of its own. The top's `power` and `ir` checks cannot run, because the specification's top limits give macro power figures for SRAMs that sit inside the slices (listed open), and the project's stand-in finds the top's static drop at 2.33% against its 2.0% share, a miss.
+top is not signed off: its whole run on the layout of commit ce6940a gives
+SIGNOFF OPEN, with 27 checks passed and only `power` and `ir` open. Those two
+cannot run, because the specification's top limits give macro power figures
+for SRAMs that sit inside the slices (see Open items), and the project's
+stand-in finds the top's static drop at 2.33% against its 2.0% share, a miss.
 
 The kit update after sign-off and its ECO have not been started. The RTL is
 frozen (runs/rtl_freeze.rst); open items are listed in `signoff/pending`
@@ -29,8 +33,8 @@ in `runs/` (`runs/runs.csv`, one record a run).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup slack, SS with 5% OCV and 26 ps uncertainty | >= 0 at 870 ps | slice +16.2 ps, top +38.1 ps | sign-off `slack`, top on 4d78d1b |
-| hold slack, FF, 8 ps uncertainty | >= 0 | slice +2.9 ps, top +9.3 ps | sign-off `slack`, top on 4d78d1b |
+| setup slack, SS with 5% OCV and 26 ps uncertainty | >= 0 at 870 ps | slice +16.2 ps, top +35.1 ps | sign-off `slack`, top on ce6940a |
+| hold slack, FF, 8 ps uncertainty | >= 0 | slice +2.9 ps, top +4.7 ps | sign-off `slack`, top on ce6940a |
 | flat timing across the hierarchy, both modes | >= 0 | func setup +13.0 ps, hold +6.9 ps; shift hold +8.1 ps | `make flat-timing` on 4d78d1b |
 | operations accepted per slice per 1000 cycles | >= 500 | 500 | bench workload, sign-off figure |
 | uncontended append latency | <= 9 cycles | 8 | bench workload, sign-off figure |
@@ -42,7 +46,7 @@ in `runs/` (`runs/runs.csv`, one record a run).
 | die | 2:1 | 604.8 x 302.4 um | top floorplan check |
 | line and branch coverage | >= 90% | 100% and 100% at both levels | sign-off `coverage` |
 | mutants caught | 26 of 30, 14 of 20 in control | slice 30 and 17, top 29 and 19 | sign-off `mutants` |
-| placed instances | about 320,000 | 25,316 a slice, 45,168 at the top, 247,696 in all | sign-off `placement`, `make slvt` |
+| placed instances | about 320,000 | 25,316 a slice, 44,113 at the top, 246,641 in all | sign-off `placement`, `make slvt` |
 
 At the first synthesis the slice had 19,917 cells and the top 26,830
 (runs/synthesis.rst, runs synth_slice_1 and synth_top_1). `WINDOW_BLOCKS` is
@@ -70,7 +74,7 @@ on dcd7703), against the trial target of -44 ps.
   The 3,789 um2 of cells and taps fill 62% of 6,111 um2 of rows; with the
   8,148 um2 of macros, halos and gaps unchanged the core becomes 14,259 um2,
   about 133.7 x 106.6 um at today's aspect.
-- The placed design has about 248,000 instances against the planned 320,000.
+- The placed design has about 247,000 instances against the planned 320,000.
   `WINDOW_BLOCKS` is already at its largest value, and the design is neither
   padded nor cut.
 - Model-checking counterexamples `pin_when_idle` and `page_credit_in_s1`
