@@ -125,7 +125,7 @@ early_input = $(or $(wildcard $(PLACED_DEF_$(1))),$(BUILD)/$(1)/synth/synth.v)
 
 early: $(addprefix early-,$(LEVELS))
 
-early-%: $$(call early_input,$$*) FORCE
+early-%: $$(call early_input,$$*) $$(EARLY_NEEDS_$$*) FORCE
 	signoff run signoff/$*.toml --early $(call early_input,$*) --out $(BUILD)/signoff_early/$* -j $(TOOL_THREADS)
 
 # Continuous integration: every step runs, and the count of misses decides

@@ -10,9 +10,11 @@ TOP_THREADS    := 4
 TOP_STAMPS     := $(TOP_BUILD)/stamps
 TOP_LOGS       := $(TOP_BUILD)/logs
 
+# Every view is a prerequisite, so a clean checkout builds the slow and fast
+# views before the top's floorplan, and the top never starts on the typical
+# view alone.
 SLICE_VIEWS := $(SLICE_ABSTRACT)/zmc_slice.lef \
-               $(or $(wildcard $(SLICE_ABSTRACT)/zmc_slice_slow.lib $(SLICE_ABSTRACT)/zmc_slice_fast.lib), \
-                    $(SLICE_ABSTRACT)/zmc_slice_typical.lib)
+               $(foreach corner,slow fast typical,$(SLICE_ABSTRACT)/zmc_slice_$(corner).lib)
 TOP_SHARED := flow/common.tcl flow/top/config.tcl constraints/zmc_top_func.sdc $(TOP_HOOKS) $(SLICE_VIEWS)
 
 # what the rest of the build takes from the top's layout
@@ -22,6 +24,8 @@ LAST_NETLIST_zmc_top := $(TOP_BUILD)/6_final.v
 EQUIV_SCAN_zmc_top   := 1
 FLOW_CI_STEPS      += top-check top-route
 SIGNOFF_SCRIPTS    += flat-timing
+# the early run reads the slice's views as the top's sign-off configuration names them
+EARLY_NEEDS_zmc_top := $(SLICE_VIEWS)
 
 .PHONY: top-floorplan top-scan top-pdn top-place top-cts top-route top-gds top-check top-picture flat-timing
 top-floorplan: $(TOP_BUILD)/1_floorplan.odb
