@@ -444,10 +444,16 @@ Page pinned with nothing in flight (``protocol_pin_when_idle``)
   is pinned, and A's line is pinned too under the faulty rule, so the
   completion finds no way.
 
-  At full size, the set is loaded as in the flush acknowledgement test above,
-  with ``fbe_flush_ready`` high. The completion of B's block 256 must evict
-  A's line, A's page must appear on ``fbe_flush`` and ``CPL_DROPPED`` must
-  stay 0.
+  At full size, the lookups run loads set 30 of slice 4 (``idle_zone_line``
+  in the bench). A appends and completes one block. B appends 256 blocks, C
+  and D 64 each, and each completes block 0, so their lines are pinned. With
+  ``fbe_flush_ready`` high, B appends one more block and completes block 256.
+  That completion must evict A's line, A's page must appear on ``fbe_flush``,
+  ``CPL_DROPPED`` must not move, and once the acknowledgement is back a lookup
+  of A's block 0 must miss. With the faulty pin rule written into a copy of
+  the map cache (a line also pinned when its page holds ``dp``), this phase
+  fails with no flush seen. The same copy also fails the lookups run earlier,
+  on a fill whose victim changed, and the R3 sequence of the back-pressure run.
 
 Issue at odd spacing (``pipeline_odd_spacing``)
   In the model, two appends to one zone issue in cycles 0 and 3. The second
@@ -481,7 +487,15 @@ Page credit returned in S1 (``pipeline_page_credit_in_s1``)
   page, but its page credit was returned in S1, so it captures a page it
   holds no credit for.
 
-  At full size, ``fbe_flush_ready`` is held low with two pages queued. A
-  completion at ``dp`` finishes its page, and two cycles later a fill evicts a
-  dirty line, which would take the credit if S1 had returned it. All four
-  pages must appear on ``fbe_flush`` once the port opens.
+  At full size, the back-pressure run's R3 sequence shows it. With the flush
+  port stopped, A's last block misses, evicts C and finishes its page in one
+  operation, so it keeps both of its credits. D's finishing completion then
+  finds one credit and must wait, and the bench checks that completions
+  stall and that all five pages reach ``fbe_flush`` once the port opens. With
+  the credit of a finishing completion returned in S1 in every case, written
+  into a copy of the map cache, D's completion issues at once and the run
+  fails on "completions never waited for flush credits". The lookups run
+  fails on that copy too. With a queue of four entries and two free credits
+  needed by every completion, the fault shows only as a count that stays one
+  too high, so the test that catches it is one that fills the queue
+  afterwards.

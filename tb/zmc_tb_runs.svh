@@ -902,8 +902,53 @@ task automatic run_lookups(output bit claimed);
     backend_enabled = 1'b1;
     s_flush_all("victim sets");
     run_steps();
+
+    backend_enabled = 1'b0;
+    idle_zone_line(zone_at(4, 30));
+    run_steps();
+    s_counters("idle zone line");
+    backend_enabled = 1'b1;
+    s_flush_all("idle zone line");
+    run_steps();
     claimed = 1'b1;
 endtask
+
+// A line is pinned only while its zone has blocks in flight in its page.
+// Zone A has its only block persisted, so dp and wp are both in page 0, and
+// the other three ways hold pages with blocks in flight. B's next page must
+// take A's way, with the flush port open, and no completion may be dropped.
+// This is the model run protocol_pin_when_idle at full size.
+function automatic void idle_zone_line(int base);
+    int a = set_mate(base, 0);
+    int b = set_mate(base, 1);
+    int c = set_mate(base, 2);
+    int d = set_mate(base, 3);
+    s_append(a, 1);
+    s_complete(a, 0, 1);
+    for (int i = 0; i < 4; i++)
+        s_append(b, 64);
+    s_complete(b, 0, 1);
+    s_append(c, 64);
+    s_complete(c, 0, 1);
+    s_append(d, 64);
+    s_complete(d, 0, 1);
+    s_settle(16);
+    s_lookup(a, 0, LK_MAPPED, "idle zone's line cached");
+    s_count_mark(REG_CPL_DROPPED);
+    s_mark();
+    s_append(b, 1);
+    s_complete(b, 256, 1);
+    s_settle(16);
+    s_wait_flushes(1, "idle zone's line evicted");
+    s_wait(2 * ACK_CYCLES);
+    s_count_expect(REG_CPL_DROPPED, 0, "completion that needs the idle zone's way");
+    s_lookup(a, 0, LK_MISS, "idle zone's page written back");
+    s_complete(b, 1, 255);
+    s_complete(c, 1, 63);
+    s_complete(d, 1, 63);
+    s_settle(32);
+    s_lookup(b, 256, LK_MAPPED, "page that took the idle zone's way");
+endfunction
 
 function automatic int way_zone(int slice, int set, int way);
     return zone_at(slice, way * 64 + set);
