@@ -17,9 +17,9 @@ The slice is signed off: `signoff run signoff/zmc_slice.toml` gives
 SIGNOFF PASS on the layout of commit 7695048 (RTL frozen at f3c785c). The
 top is not signed off: its whole run on the layout of commit ce6940a gives
 SIGNOFF OPEN, with 27 checks passed and only `power` and `ir` open. Those two
-cannot run, because the specification's top limits give macro power figures
-for SRAMs that sit inside the slices (see Open items), and the project's
-stand-in finds the top's static drop at 2.33% against its 2.0% share, a miss.
+stop in the sign-off command itself (a tool fault, see Open items), and the
+project's stand-in finds the top's static drop at 2.33% against its 2.0%
+share, a miss.
 
 The kit update after sign-off and its ECO have not been started. The RTL is
 frozen (runs/rtl_freeze.rst); open items are listed in `signoff/pending`
@@ -64,11 +64,14 @@ on dcd7703), against the trial target of -44 ps.
   M8 and M9 straps and a symmetric bump pattern brought it down from 4.16%.
   The rest lies at the slices' supply terminals, each slice drawing about
   84 mA; denser M7 straps over the slices alone are the next step.
-- The sign-off command's `power` and `ir` checks cannot run on the top: the
-  specification's top limits give `power.macro_mw` for the three SRAM types,
-  which are macros of the slices, not of the top's layout, and the command
-  stops on an entry that names none. The rows stand in `signoff/pending`;
-  `make top-power` stands in for both.
+- The sign-off command's `power` and `ir` checks cannot run on the top
+  (tool fault): the command looks for the three SRAM types of the top's
+  `power.macro_mw` among the top's own macros, while they sit inside the
+  hardened slices, and stops with "fakeram_256x128 must be a macro of the
+  layout". The top limits give these figures as the requirements do. Tried
+  again with signoff 1.6d on the layout of ce6940a: the same stop. The rows
+  stand in `signoff/pending` with reasons starting `tool:`; `make top-power`
+  stands in for both.
 - Slice utilisation is 57.2% against the 62% target. The core was sized at
   54% before the clock tree and repair, which added less than expected.
   The 3,789 um2 of cells and taps fill 62% of 6,111 um2 of rows; with the
