@@ -26,3 +26,5 @@ top_scan_order_1,2026-12-22,f3c785c+,zmc_top,GDS,27.3,0.0,6.3,0,0,,
 signoff_slice_1,2026-12-22,7695048,zmc_slice,sign-off,16.2,0.0,2.9,0,0,3745.2,25316
 signoff_top_1,2026-12-22,4d78d1b,zmc_top,sign-off,38.1,0.0,9.3,0,0,6337.5,45168
 signoff_top_2,2026-12-22,ce6940a,zmc_top,sign-off,35.1,0.0,4.7,0,0,,44113
+slice_route_3,2026-12-22,92488c7+,zmc_slice,GDS,29.1,0.0,9.0,0,0,3711.3,25170
+signoff_slice_2,2026-12-22,92488c7+,zmc_slice,sign-off,33.8,0.0,6.9,0,0,3711.3,25170

@@ -6,18 +6,18 @@ zmc_slice,bench_load_end_ns,5907
 zmc_slice,bench_load_start_ns,2425
 zmc_slice,bench_slice_ops_per_kcycle,500
 zmc_slice,bench_slice_ops_with_fills_per_kcycle,410
-zmc_slice,cell_area_um2,3745.19
-zmc_slice,core_area_um2,14770.1
-zmc_slice,die_area_um2,15303.2
+zmc_slice,cell_area_um2,3711.27
+zmc_slice,core_area_um2,14249.4
+zmc_slice,die_area_um2,14772.9
 zmc_slice,excepted_endpoints,0
 zmc_slice,exceptions,2
-zmc_slice,hold_slack_ns,0.002901
+zmc_slice,hold_slack_ns,0.006862
 zmc_slice,period_ns,0.87
-zmc_slice,power_mw,59.0597
-zmc_slice,setup_slack_ns,0.016155
+zmc_slice,power_mw,59.2715
+zmc_slice,setup_slack_ns,0.033771
 zmc_slice,synth_cells,21435
 zmc_slice,timed_endpoints,20592
-zmc_slice,wire_length_um,207679
+zmc_slice,wire_length_um,208929
 zmc_top,bench_append_latency_cycles,8
 zmc_top,bench_idle_end_ns,37318
 zmc_top,bench_idle_start_ns,35578

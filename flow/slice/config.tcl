@@ -10,12 +10,14 @@ if {[info exists ::env(SLICE_NETLIST)] && $::env(SLICE_NETLIST) ne ""} {
 set func_sdc constraints/zmc_slice_func.sdc
 set shift_sdc constraints/zmc_slice_shift.sdc
 
-# Core size in placement sites (0.054 um) and rows (0.27 um): 136.08 x 108.54 um.
-# The synthesized cells and taps fill 54% of the rows at placement, which
-# leaves the clock tree and repair room up to 62%. The margin between core and
-# die keeps the row ends clear of the port pins.
-set core_sites 2520
-set core_rows 402
+# Core size in placement sites (0.054 um) and rows (0.27 um): 133.272 x
+# 106.92 um. The first routed slice, on a core of 136.08 x 108.54 um, filled
+# 57.2% of its rows. Macros, halos and gaps keep their area, so the smaller
+# core takes its difference from the rows alone, and the routed slice fills
+# 61.5%. Ten sites fewer took it to 62.5%, over the target. The margin
+# between core and die keeps the row ends clear of the port pins.
+set core_sites 2468
+set core_rows 396
 set core_margin 1.08
 
 # Halo around every macro, and the gap that the outer macro of a side-by-side

@@ -93,7 +93,11 @@ foreach inst $tag_rams index {0 1 2 3} {
 # Zone-state register files back to back in the middle, one facing west to
 # the window side and one facing east to the map cache, level with the top of
 # the large macros so that the issue logic above reaches both.
-set middle [expr {$core_x0 + $core_width / 2.0}]
+# The pair's centre keeps the phase against the 2.7 um M5 strap pitch that it
+# had on the first core, nearest the core's middle. Moved 1.1 um off it, the
+# router left 630 violations on M4 at their pins.
+set strap_pitch 2.7
+set middle [expr {$core_x0 + 0.54 + $strap_pitch * round(($core_width / 2.0 - 0.54) / $strap_pitch)}]
 set y [expr {$core_y0 + $ram_height - $rf_height}]
 place_on_grid [lindex $zone_rfs 0] [expr {$middle - $rf_width}] $y R0
 set back [expr {[[[lindex $zone_rfs 0] getBBox] xMax] / double($dbu)}]
