@@ -119,8 +119,10 @@ foreach {window vcd} $windows {
 }
 set idle_pct [expr {100.0 * $cell_mw(idle) / $cell_mw(load)}]
 puts [format "FIGURE idle_power_pct_zmc_top %.2f" $idle_pct]
-set power_ok [expr {[verdict "idle power" [expr {$idle_pct <= $idle_limit}] \
-                         [format "%.2f%% of full load, at most %.1f%%" $idle_pct $idle_limit]] && $power_ok}]
+# The idle target is the block's, top and slices together, which idle-power
+# judges from these figures, so the top's own share is printed only.
+puts [format "info idle power          %.2f%% of full load for the top alone, for the record (the block's target is %.1f%%)" \
+          $idle_pct $idle_limit]
 
 # Static drop at full load, whose window was read last. The kit's setRC
 # gives M1 to M7 and the vias, and M8 and M9 get the sign-off's own

@@ -1,7 +1,7 @@
 ZMC integration notes
 =====================
 
-The ZMC is handed over as one hard block, ``zmc_top``, a 604.8 x 302.4 um
+The ZMC is handed over as one hard block, ``zmc_top``, a 598.32 x 299.16 um
 rectangle in ASAP7 with the eight ``zmc_slice`` partitions and its 80 SRAM
 macros inside. It sits with the host front end and the AXI4-Lite master to
 its west, the flash back end to its east and the read path to its north.
@@ -174,25 +174,25 @@ Pin sides
      - Pins
    * - West
      - ``host_cmd_*``, ``host_resp_*``, all ``axil_*``, at the spine's west
-       end (y 116.1 to 186.3 um)
+       end (y 114.48 to 184.68 um)
      - 308
    * - East
      - ``fbe_cpl_*``, ``fbe_fill_*``, ``fbe_flush_*``, at the spine's east end
-       (y 116.1 to 186.3 um)
+       (y 114.48 to 184.68 um)
      - 646
    * - North
      - ``rdp_lkp_*``, ``rdp_res_*``, within the middle channel
-       (x 297.36 to 307.392 um)
+       (x 294.168 to 304.176 um)
      - 164
    * - South
-     - ``clk_core`` at the middle of the edge (x 302.4 um), ``clk_axil``,
+     - ``clk_core`` at the middle of the edge (x 299.172 um), ``clk_axil``,
        ``rst_core_n``, ``rst_axil_n``, ``scan_en``, ``scan_in``, ``scan_out``
        within 10 um of it
      - 39
 
 Pins are on the horizontal layers M4 and M6 on the west and east edges, and
-on the vertical layers M5 and M7 on the north and south edges, with
-``clk_core`` on M5. The block uses M1 to M7 for signals and M8 and M9 for its
+on M5 alone on the north and south edges, one a track and clear of the
+block's M5 supply straps. The block uses M1 to M7 for signals and M8 and M9 for its
 power mesh.
 
 

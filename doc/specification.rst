@@ -674,7 +674,7 @@ word. Every signal pin is on the macro's left edge on M4.
 Floorplan
 ---------
 
-The die is a 2:1 rectangle of 604.8 x 302.4 um. Slices 0 to 3 form the north
+The die is a 2:1 rectangle of 598.32 x 299.16 um. Slices 0 to 3 form the north
 row and 4 to 7 the south row, west to east, and the top logic sits in the
 spine between the rows. A slice has its pins on its north edge, so the south
 row is placed as drawn (R0) and the north row is mirrored about the x axis
@@ -683,22 +683,30 @@ row is placed as drawn (R0) and the north row is mirrored about the x axis
 Slice core
 ~~~~~~~~~~
 
-The slice die is 138.24 x 110.70 um, and its core is 136.08 x 108.54 um
-(2,520 placement sites by 402 rows), 1.08 um inside the die on every side.
+The slice die is 135.432 x 109.08 um, and its core is 133.272 x 106.92 um
+(2,468 placement sites by 396 rows), 1.08 um inside the die on every side.
 
 Slice utilization is standard cells and taps over the core area less macros,
 their halos and pin-access gaps, measured on the routed database without fill.
-Its target is 62%. The core was sized from the synthesized netlist:
+Its target is 62%. The core was first sized from the synthesized netlist:
 
 * Macros: 2 x 8.36 x 33.6 + 4 x 16.72 x 84.0 + 4 x 14.63 x 6.0 = 561.8 +
-  5,617.9 + 351.1 = 6,531 um2 of the core's 14,770 um2.
+  5,617.9 + 351.1 = 6,531 um2.
 * Halos and gaps: a 2 um halo round every macro, and a 4 um pin-access gap
-  wherever a pin edge faces another macro, leave about 6,620 um2 of rows.
+  wherever a pin edge faces another macro.
 * Cells: 3,060 um2 synthesized, about 3,600 um2 with taps once placed.
 
-Placement therefore starts at about 54%, which leaves the clock tree and hold
-buffers room below 62%. The slice is kept about 27 um wider than tall so that
-four slices, three channels, two rows and the spine make a 2:1 die.
+On a first core of 136.08 x 108.54 um that started placement at about 54%,
+but the clock tree and repair added less than that margin allowed, and the
+routed slice filled 57.2% of its rows. The core was then resized from the
+routed figures: the macros, halos and gaps keep their area, so narrowing the
+core and taking six rows off takes the difference from the rows alone. On
+the present core the routed slice fills 61.5% (3,753 um2 of cells and taps
+over 6,101 um2 of rows, run slice_route_3). The zone-state register files
+keep their place against the M5 strap pitch of 2.7 um that the first core
+gave them: 1.1 um away from it, the router left 630 violations at their pins.
+The slice is kept about 26 um wider than tall so that four slices, three
+channels, two rows and the spine make a 2:1 die.
 
 In the slice's own frame the macros stand against the south edge, far from
 the pins, with every pin edge turned toward the middle of the slice. The window pair is at the west
@@ -721,13 +729,13 @@ Die and channels
 
 The slice pitch in a row is the slice width plus at least 10 um, rounded up to
 a whole number of M5 tracks (48 nm), so that the slices' M5 pins land on the
-top's tracks in every column. That gives 148.272 um and channels of
-10.032 um (209 M5 tracks), within the specification's limit of 12 um. The
-height is 2 x 5.4 + 2 x 110.70 + 70.2 = 302.4 um, with 5.4 um margins at the
-north and south edges, so the 2:1 die is 604.8 um wide. The slice array takes
-4 x 138.24 + 3 x 10.032 = 583.056 um, which leaves margins of 10.848 um at the
-west edge and 10.896 um at the east edge for rows, taps and port pins. The
-core is 1.08 um inside the die.
+top's tracks in every column. That gives 145.44 um and channels of
+10.008 um, within the specification's limit of 12 um. The height is
+2 x 5.4 + 2 x 109.08 + 70.2 = 299.16 um, with 5.4 um margins at the north and
+south edges, so the 2:1 die is 598.32 um wide and 178,993 um2 in area. The
+slice array takes 4 x 135.432 + 3 x 10.008 = 571.752 um, which leaves margins
+of 13.296 um at the west edge and 13.272 um at the east edge for rows, taps
+and port pins. The core is 1.08 um inside the die.
 
 .. list-table::
    :header-rows: 1
@@ -736,13 +744,13 @@ core is 1.08 um inside the die.
    * - Item
      - Position (um, lower left corner)
    * - Slices 0 to 3 (MX)
-     - x 10.848, 159.12, 307.392, 455.664, y 186.3
+     - x 13.296, 158.736, 304.176, 449.616, y 184.68
    * - Slices 4 to 7 (R0)
      - Same x, y 5.4
    * - Spine
-     - y 116.1 to 186.3, the full width of the die
+     - y 114.48 to 184.68, the full width of the die
    * - Middle channel
-     - x 297.36 to 307.392
+     - x 294.168 to 304.176
 
 Spine
 ~~~~~
@@ -873,10 +881,13 @@ the two levels add, so the budget is split 1.0% for a slice and 2.0% for the
 top, and 1.0 + 2.0 = 3.0%. The top gets the larger share because its current
 crosses the whole die on M8 and M9, from bump sites on a 50 um pitch for each
 rail (VDD and VSS in a checkerboard), while a slice feeds its
-138.24 x 110.70 um from M5 and M6 straps every 5.4 um, with vias from the top's
-M7 straps at every crossing. In the spine and channels the top's M5 to M7
-straps repeat every 10.8 um, twice the slice's pitch, because the spine needs
-its M6 tracks for the long buses. At full activity the macros draw
+135.432 x 109.08 um from M5 and M6 straps every 5.4 um, with vias from the top's
+M7 straps at every crossing. Over the slices the top's M7 straps come in
+pairs every 2.7 um, and M8 and M9 carry 2.0 um straps every 6 um. In the
+spine and channels the top's M5 and M6 straps repeat every 10.8 um, twice the
+slice's pitch, because the spine needs its M6 tracks for the long buses. The
+top's north and south port pins sit on M5 between its M5 straps. At full
+activity the macros draw
 4 x 2.0 + 6 x 0.8 = 12.8 mW a slice, 102.4 mW for all 80. Cell power comes
 from the workload run's activity at sign-off.
 

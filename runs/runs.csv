@@ -28,3 +28,4 @@ signoff_top_1,2026-12-22,4d78d1b,zmc_top,sign-off,38.1,0.0,9.3,0,0,6337.5,45168
 signoff_top_2,2026-12-22,ce6940a,zmc_top,sign-off,35.1,0.0,4.7,0,0,,44113
 slice_route_3,2026-12-22,92488c7+,zmc_slice,GDS,29.1,0.0,9.0,0,0,3711.3,25170
 signoff_slice_2,2026-12-22,92488c7+,zmc_slice,sign-off,33.8,0.0,6.9,0,0,3711.3,25170
+top_route_3,2026-12-22,09e0db4+,zmc_top,detailed route,34.9,0.0,10.0,0,0,,

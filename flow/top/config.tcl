@@ -43,6 +43,18 @@ set margin_x_least 4.0
 set core_margin 1.08
 set die_aspect 2.0
 
+# Supply straps of the top's grid below M8: layer, width, spacing, pitch and
+# offset in um, a VSS and VDD strap a pitch, from the core's lower left
+# corner to the first strap's centre. The power grid draws them, and the
+# floorplan keeps the north and south port pins off the M5 straps.
+set top_straps {
+    M5 {0.12 0.072 10.8 0.3}
+    M6 {0.288 0.096 10.8 0.513}
+    M7 {0.544 0.64 5.4 2.0}
+}
+# room kept between a strap and a port pin's centre
+set strap_pin_clearance 0.1
+
 # rows kept clear around the slices
 set slice_halo 1.08
 

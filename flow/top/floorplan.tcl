@@ -136,7 +136,25 @@ foreach bus {host_cmd_data host_resp_data rdp_lkp_data rdp_res_data fbe_cpl_data
 # The core clock enters in the middle of the south edge, below the middle
 # channel that carries it up to the spine.
 place_pin -pin_name clk_core -layer M5 -location [list $middle_x 0] -force_to_die_boundary
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+# Keep the north and south pins off the M5 straps that the power grid lays
+# across those edges, since a pin under a strap of its own layer has no access
+# point, and put them on M5 alone, on every track. On M7 they fell under the
+# wide M7 straps (with a 598 um die the read path's pins met two of them), and
+# keeping M7 pins off those straps leaves no stretch long enough for the 96
+# pins of a bus in order. The east and west pins stay on M4 and M6 between
+# the M6 straps as the placer finds them: a 288-pin bus must stay in order on
+# one layer, which a gap between two M6 straps can't hold.
+set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set exclusions {}
+lassign [dict get $top_straps M5] width spacing pitch offset
+for {set low [expr {$core_x0 + $offset - $width / 2.0}]} {$low < $die_width} {set low [expr {$low + $pitch}]} {
+    set from [expr {max(0.0, $low - $strap_pin_clearance)}]
+    set to [expr {min($die_width, $low + 2 * $width + $spacing + $strap_pin_clearance)}]
+    foreach edge {bottom top} {
+        lappend exclusions -exclude [format "%s:%.3f-%.3f" $edge $from $to]
+    }
+}
+place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 1 -min_distance_in_tracks {*}$exclusions
 
 run_hook floorplan
 save_stage 1_floorplan

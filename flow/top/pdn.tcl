@@ -20,18 +20,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 # Each slice draws about 84 mA at full load through the M7 straps that cross
 # it. With M7 pairs every 10.8 um and 1.6 um straps on M8 and M9 every 10 um
 # the drop at full load was 4.2% at the slices' supply pins, against the
 # top's 2.0%. M7 now has a pair every 5.4 um, and M8 and M9 carry straps of
-# their widest, 2.0 um, every 8 um. Only power uses M8 and M9.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.64 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 1.0
+# their widest, 2.0 um, every 6 um at the least spacing of 1.0 um that the kit
+# allows such wide straps (2.1% with 2.0 um spacing). Only power uses M8 and
+# M9.
+# The M5, M6 and M7 straps are set in the top's configuration (top_straps),
+# which the floorplan reads too.
+foreach {layer strap} $top_straps {
+    lassign $strap width spacing pitch offset
+    add_pdn_stripe -grid top -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 # The M9 offset keeps a strap of each rail within a pad's half width of every
 # bump site below.
-add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 3.72
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 3.72
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -42,9 +47,15 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Slices: their supply pins are the M6 straps, which the M7 straps cross
+# Slices: their supply pins are the M6 straps, which the M7 straps cross.
+# With the top's M7 pairs every 5.4 um the drop at full load was still 2.33%,
+# most of it in the V6 cuts over the slices' M6 pins (884 cuts a slice). The
+# slices' own grid adds an M7 pair every 2.7 um over each slice, which about
+# doubles the cuts a slice can take from its pins.
 define_pdn_grid -name slices -macro -cells $slice_master -voltage_domains CORE
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.64 -pitch 2.7 -offset 2.0
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M7 M8}
 
 pdngen
 
