@@ -14,12 +14,15 @@ spine with the distributor, the mergers and the AXI4-Lite register block.
 ## Status
 
 The slice is signed off: `signoff run signoff/zmc_slice.toml` gives
-SIGNOFF PASS on the layout of commit 7695048 (RTL frozen at f3c785c). The
-top is not signed off: its whole run on the layout of commit ce6940a gives
-SIGNOFF OPEN, with 27 checks passed and only `power` and `ir` open. Those two
-stop in the sign-off command itself (a tool fault, see Open items), and the
-project's stand-in finds the top's static drop at 2.33% against its 2.0%
-share, a miss.
+SIGNOFF PASS on the resized slice of commit 09e0db4 (RTL frozen at f3c785c,
+runs/signoff_zmc_slice.txt). The top is not signed off. Its last whole run,
+on the layout of commit ce6940a and the slices' earlier, larger outline, gave
+SIGNOFF OPEN with 27 checks passed and only `power` and `ir` open. Those two
+stop in the sign-off command itself (a tool fault, see Open items). Since
+then the slice was resized to its utilization target and the top rebuilt
+around it (commit 0d9424c): it routes clean and its stand-in drop check
+gives 1.66% against its 2.0% share, but its whole sign-off has not been run
+on that layout.
 
 The kit update after sign-off and its ECO have not been started. The RTL is
 frozen (runs/rtl_freeze.rst); open items are listed in `signoff/pending`
@@ -33,20 +36,21 @@ in `runs/` (`runs/runs.csv`, one record a run).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup slack, SS with 5% OCV and 26 ps uncertainty | >= 0 at 870 ps | slice +16.2 ps, top +35.1 ps | sign-off `slack`, top on ce6940a |
-| hold slack, FF, 8 ps uncertainty | >= 0 | slice +2.9 ps, top +4.7 ps | sign-off `slack`, top on ce6940a |
-| flat timing across the hierarchy, both modes | >= 0 | func setup +13.0 ps, hold +6.9 ps; shift hold +8.1 ps | `make flat-timing` on 4d78d1b |
+| setup slack, SS with 5% OCV and 26 ps uncertainty | >= 0 at 870 ps | slice +33.8 ps, top +35.1 ps | sign-off `slack`: slice on 09e0db4, top on ce6940a |
+| hold slack, FF, 8 ps uncertainty | >= 0 | slice +6.9 ps, top +4.7 ps | sign-off `slack`: slice on 09e0db4, top on ce6940a |
+| top timing in the flow, extracted | >= 0 | setup +34.9 ps, hold +10.0 ps | top route on 0d9424c (runs/top_route_3.rst) |
+| flat timing across the hierarchy, both modes | >= 0 | func setup +23.1 ps, hold +1.2 ps | `make flat-timing` on 0d9424c's die before its M8 and M9 change (runs/top_route_3.rst) |
 | operations accepted per slice per 1000 cycles | >= 500 | 500 | bench workload, sign-off figure |
 | uncontended append latency | <= 9 cycles | 8 | bench workload, sign-off figure |
-| SLVT share of cells | <= 35% | slice 3.5%, top 10.8% | `make slvt` on 4d78d1b |
+| SLVT share of cells | <= 35% | slice 5.3%, top 9.3% | `make slvt`, as flat timing |
 | idle standard-cell power of the block | <= 15% of full load | 4.1% (3.40 of 83.75 mW) | `make idle-power` on ce6940a, runs/top_power_2.rst |
-| static IR drop, slice + top | <= 3% (1.0% + 2.0%) | slice 0.87%, top 2.33% (miss; 4.16% before the grid change) | sign-off `ir` (slice), `make top-power` on ce6940a (top, runs/top_power_2.rst) |
-| slice utilisation (cells and taps over free core) | 62% | 57.2% | slice floorplan check on the routed slice |
-| channels between slices | <= 12 um | 10.03 um | top floorplan check |
-| die | 2:1 | 604.8 x 302.4 um | top floorplan check |
+| static IR drop, slice + top | <= 3% (1.0% + 2.0%) | slice 0.87%, top 1.66%, 2.53% together | sign-off `ir` (slice, 09e0db4), `make top-power` on 0d9424c (top, runs/top_route_3.rst) |
+| slice utilisation (cells and taps over free core) | 62% | 61.5% | slice floorplan check on the routed slice of 09e0db4 |
+| channels between slices | <= 12 um | 10.008 um | top floorplan check on 0d9424c |
+| die | 2:1 | 598.32 x 299.16 um (178,993 um2) | top floorplan check on 0d9424c |
 | line and branch coverage | >= 90% | 100% and 100% at both levels | sign-off `coverage` |
 | mutants caught | 26 of 30, 14 of 20 in control | slice 30 and 17, top 29 and 19 | sign-off `mutants` |
-| placed instances | about 320,000 | 25,316 a slice, 44,113 at the top, 246,641 in all | sign-off `placement`, `make slvt` |
+| placed instances | about 320,000 | 25,170 a slice (sign-off `placement`, 09e0db4); 58,645 non-fill instances in the top's own layout, taps included (0d9424c) | |
 
 At the first synthesis the slice had 19,917 cells and the top 26,830
 (runs/synthesis.rst, runs synth_slice_1 and synth_top_1). `WINDOW_BLOCKS` is
@@ -58,12 +62,10 @@ on dcd7703), against the trial target of -44 ps.
 
 ## Open items
 
-- The top's static IR drop is 2.33% on VDD and 2.24% on VSS at full load
-  (stand-in check `make top-power`, runs/top_power_2.rst) against the top's
-  2.0% share; slice and top add to 3.2% against 3%. A denser M7, the widest
-  M8 and M9 straps and a symmetric bump pattern brought it down from 4.16%.
-  The rest lies at the slices' supply terminals, each slice drawing about
-  84 mA; denser M7 straps over the slices alone are the next step.
+- The top's whole sign-off has not been run on the smaller die of
+  0d9424c. On that layout the flow's routing is clean, and the stand-in
+  checks above were run; the sign-off's own figures for the top are from
+  ce6940a.
 - The sign-off command's `power` and `ir` checks cannot run on the top
   (tool fault): the command looks for the three SRAM types of the top's
   `power.macro_mw` among the top's own macros, while they sit inside the
@@ -72,21 +74,17 @@ on dcd7703), against the trial target of -44 ps.
   again with signoff 1.6d on the layout of ce6940a: the same stop. The rows
   stand in `signoff/pending` with reasons starting `tool:`; `make top-power`
   stands in for both.
-- Slice utilisation is 57.2% against the 62% target. The core was sized at
-  54% before the clock tree and repair, which added less than expected.
-  The 3,789 um2 of cells and taps fill 62% of 6,111 um2 of rows; with the
-  8,148 um2 of macros, halos and gaps unchanged the core becomes 14,259 um2,
-  about 133.7 x 106.6 um at today's aspect.
-- The placed design has about 247,000 instances against the planned 320,000.
+- The top's spine alone idles at about 27% of its full-load cell power
+  (2.31 of 8.60 mW, `make top-power`). The target is the block's, which
+  the slices' gated idle brings to 4.1%; the top's own share is printed for
+  the record only.
+- The placed design has about 260,000 instances against the planned 320,000.
   `WINDOW_BLOCKS` is already at its largest value, and the design is neither
   padded nor cut.
-- Model-checking counterexamples `pin_when_idle` and `page_credit_in_s1`
-  (doc/model_checking.rst) have no directed bench test of their own yet; the
-  random and backpressure runs exercise the same paths without aiming at them.
 - The kit update (banned fractional-drive cells and SLVT sequentials, higher
   wire capacitance) and its ECO are not started. Synthesis and repair already
-  bar the fractional drives; the slice holds 12 SLVT scan flops and 5 SLVT
-  clock gates, the top 160 and 73.
+  bar the fractional drives; the slice holds SLVT scan flops and clock gates
+  that the update bans.
 - The sign-off figures that involve a macro rest on its typical-only Liberty
   and are estimates.
 
