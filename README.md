@@ -39,10 +39,10 @@ in `runs/` (`runs/runs.csv`, one record a run).
 | setup slack, SS with 5% OCV and 26 ps uncertainty | >= 0 at 870 ps | slice +33.8 ps, top +35.1 ps | sign-off `slack`: slice on 09e0db4, top on ce6940a |
 | hold slack, FF, 8 ps uncertainty | >= 0 | slice +6.9 ps, top +4.7 ps | sign-off `slack`: slice on 09e0db4, top on ce6940a |
 | top timing in the flow, extracted | >= 0 | setup +34.9 ps, hold +10.0 ps | top route on 0d9424c (runs/top_route_3.rst) |
-| flat timing across the hierarchy, both modes | >= 0 | func setup +23.1 ps, hold +1.2 ps | `make flat-timing` on 0d9424c's die before its M8 and M9 change (runs/top_route_3.rst) |
+| flat timing across the hierarchy, both modes | >= 0 | func setup +26.0 ps, hold +6.9 ps | `make flat-timing` on 0d9424c (runs/top_route_3.rst) |
 | operations accepted per slice per 1000 cycles | >= 500 | 500 | bench workload, sign-off figure |
 | uncontended append latency | <= 9 cycles | 8 | bench workload, sign-off figure |
-| SLVT share of cells | <= 35% | slice 5.3%, top 9.3% | `make slvt`, as flat timing |
+| SLVT share of cells | <= 35% | slice 5.3%, top 8.8% | `make slvt` on 0d9424c |
 | idle standard-cell power of the block | <= 15% of full load | 4.1% (3.40 of 83.75 mW) | `make idle-power` on ce6940a, runs/top_power_2.rst |
 | static IR drop, slice + top | <= 3% (1.0% + 2.0%) | slice 0.87%, top 1.66%, 2.53% together | sign-off `ir` (slice, 09e0db4), `make top-power` on 0d9424c (top, runs/top_route_3.rst) |
 | slice utilisation (cells and taps over free core) | 62% | 61.5% | slice floorplan check on the routed slice of 09e0db4 |
@@ -87,6 +87,10 @@ on dcd7703), against the trial target of -44 ps.
   that the update bans.
 - The sign-off figures that involve a macro rest on its typical-only Liberty
   and are estimates.
+
+On 0d9424c's layout the equivalence proofs, the scan shift through every
+chain at both levels and `make top-power` (exit 0) also passed, and `make ci`
+in a fresh clone with an empty HOME passed all 19 steps.
 
 ## Building and testing
 
