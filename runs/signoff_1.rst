@@ -61,8 +61,12 @@ The top's power check stops on the specification's limits::
     error run: power.macro_mw: fakeram_256x128 must be a macro of the layout,
                with a power above zero
 
-The SRAMs are macros of the slice, not of the top. Both rows stand open, and
-``make top-power`` stands in (runs/top_power_1.rst).
+The SRAMs are macros of the slice, not of the top. Both rows stood open, and
+``make top-power`` stood in (runs/top_power_1.rst). The rows were first
+listed as a fault of the sign-off command. The fault lay in the top limits,
+which gave the SRAMs' power to a level that holds none of them. The corrected
+limits leave the SRAM powers to each slice's own run, and the rows are gone
+from ``signoff/pending``.
 
 Figures
 -------

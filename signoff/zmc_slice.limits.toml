@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.026]
+
+# Outline set at RTL freeze: 135.432 x 109.08 um at 62% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 14780

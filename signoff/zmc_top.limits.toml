@@ -10,8 +10,8 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power]
-macro_mw = { fakeram_256x128 = 2.0, fakeregfile_128x64 = 0.8, fakeram7_64x28 = 0.8 }
+# The SRAMs sit inside the slices: each slice's power, their 2.0 and 0.8 mW
+# included, comes from that slice's own sign-off run.
 
 [[timing.clock]]
 name = "clk_core"
@@ -84,3 +84,15 @@ min = 500
 [[goal]]
 figure = "bench_append_latency_cycles"
 max = 9
+
+# Outline set at RTL freeze: two rows of four slices at 62% utilization,
+# 10 um channels and the spine, on a 2:1 die (598.32 x 299.16 um).
+[[goal]]
+figure = "die_area_um2"
+max = 179000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.99
+max = 2.01
