@@ -63,9 +63,8 @@ four-state:
 	grep -E '^(host_cmd_ready|AXI|append|lookup)|FOUR-STATE PASS' $(FOUR_STATE_DIR)/run.log
 	grep -q 'FOUR-STATE PASS' $(FOUR_STATE_DIR)/run.log
 
-# Top-level power and drop. The sign-off can't run either check on the top,
-# because its locked limits give power to macros that sit inside the slices.
-# The bench's workload runs on the RTL with a VCD, which is cut into its load
+# Top-level power in the load and idle windows, and the drop at the bumps
+# for comparison with the sign-off's own ir check. The bench's workload runs on the RTL with a VCD, which is cut into its load
 # and idle windows, and one openroad session over the routed top gives the
 # standard-cell power of each window and the static drop at the bumps, with
 # each slice drawing the full-load power of its own sign-off run. The
@@ -126,8 +125,6 @@ $(POWER_RUNS)/%/report.json: FORCE
 	level=$(word 1,$(subst _, ,$*))_$(word 2,$(subst _, ,$*)); phase=$(lastword $(subst _, ,$*)); \
 	signoff run signoff/$$level.toml --only power -D phase=$$phase --out $(@D) -j $(SIGNOFF_CORES)
 
-# IR drop of a slice and the top together, from the whole sign-off runs. The
-# top's figure comes from the session above while the sign-off can't run it.
-ir-sum: $(addprefix signoff-,$(LEVELS)) $(TOP_POWER_DIR)/top_power.json
-	python3 checks/ir_sum.py --slice $(BUILD)/signoff/zmc_slice/report.json --top $(BUILD)/signoff/zmc_top/report.json \
-	  --top-check $(TOP_POWER_DIR)/top_power.json
+# IR drop of a slice and the top together, from the whole sign-off runs
+ir-sum: $(addprefix signoff-,$(LEVELS))
+	python3 checks/ir_sum.py --slice $(BUILD)/signoff/zmc_slice/report.json --top $(BUILD)/signoff/zmc_top/report.json

@@ -2,11 +2,9 @@
 """Static IR drop of a slice and the top together, against the specification's 3%.
 
 The levels' drops add, since a slice's rails hang from the top's grid. Each
-figure is the sign-off's ir_drop_pct of that level's whole run. Where the
-sign-off could not run the top's ir check at all, the top's figure comes from
-the results of checks/top_power.tcl (--top-check).
+figure is the sign-off's ir_drop_pct of that level's whole run.
 
-usage: ir_sum.py --slice REPORT.json --top REPORT.json [--top-check RESULTS.json] [--limit 3.0]
+usage: ir_sum.py --slice REPORT.json --top REPORT.json [--limit 3.0]
 """
 import argparse
 import json
@@ -29,28 +27,16 @@ def drop(path, report=None):
     return float(figure)
 
 
-def unrun(report):
-    ir = report.get("checks", {}).get("ir")
-    return (not ir or ir.get("status") == "error") and "ir_drop_pct" not in report.get("figures", {})
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--slice", required=True)
     parser.add_argument("--top", required=True)
-    parser.add_argument("--top-check")
     parser.add_argument("--limit", type=float, default=3.0)
     args = parser.parse_args()
     slice_drop = drop(args.slice)
-    top_report = read(args.top)
-    top_source = args.top
-    if args.top_check and unrun(top_report):
-        top_source = args.top_check
-        top_drop = drop(args.top_check)
-    else:
-        top_drop = drop(args.top, top_report)
+    top_drop = drop(args.top)
     total = slice_drop + top_drop
-    print("FIGURE ir_drop_pct_slice_plus_top %.3f (slice %.3f, top %.3f from %s)" % (total, slice_drop, top_drop, top_source))
+    print("FIGURE ir_drop_pct_slice_plus_top %.3f (slice %.3f, top %.3f)" % (total, slice_drop, top_drop))
     if total > args.limit:
         print("FAIL IR drop of slice and top is %.3f%%, above %.1f%%" % (total, args.limit))
         return 1

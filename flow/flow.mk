@@ -16,6 +16,7 @@ LAST_NETLIST_zmc_slice := $(SLICE_BUILD)/6_final.v
 FINAL_zmc_slice       := $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/6_final.gds
 EQUIV_SCAN_zmc_slice  := 1
 FLOW_CI_STEPS += slice-place slice-check slice-route slice-route-check
+SIGNOFF_SCRIPTS += slice-check slice-route-check
 
 SLICE_SHARED := flow/common.tcl flow/slice/config.tcl constraints/zmc_slice_func.sdc $(FLOW_TOOL_HOOKS)
 

@@ -23,7 +23,7 @@ FINAL_zmc_top      := $(TOP_BUILD)/flow/final.def $(TOP_BUILD)/flow/final.gds
 LAST_NETLIST_zmc_top := $(TOP_BUILD)/6_final.v
 EQUIV_SCAN_zmc_top   := 1
 FLOW_CI_STEPS      += top-check top-route
-SIGNOFF_SCRIPTS    += flat-timing
+SIGNOFF_SCRIPTS    += flat-timing top-check
 # the early run reads the slice's views as the top's sign-off configuration names them
 EARLY_NEEDS_zmc_top := $(SLICE_VIEWS)
 
