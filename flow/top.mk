@@ -17,6 +17,12 @@ SLICE_VIEWS := $(SLICE_ABSTRACT)/zmc_slice.lef \
                $(foreach corner,slow fast typical,$(SLICE_ABSTRACT)/zmc_slice_$(corner).lib)
 TOP_SHARED := flow/common.tcl flow/top/config.tcl constraints/zmc_top_func.sdc $(TOP_HOOKS) $(SLICE_VIEWS)
 
+# Top synthesis times the slices' boundary by their slow view, so it waits
+# for that view. Without it, a clean build synthesized the top once with the
+# slices as bare boxes and again once the view was there.
+BLOCK_LIBS_zmc_top := $(SLICE_ABSTRACT)/zmc_slice_slow.lib
+$(BUILD)/zmc_top/synth/inputs.sha256: $(SLICE_ABSTRACT)/zmc_slice_slow.lib
+
 # what the rest of the build takes from the top's layout
 PLACED_DEF_zmc_top := $(TOP_BUILD)/4_place.def
 FINAL_zmc_top      := $(TOP_BUILD)/flow/final.def $(TOP_BUILD)/flow/final.gds
