@@ -37,6 +37,7 @@ include tools/tools.mk
 -include tb/bench.mk
 -include flow/flow.mk
 -include checks/checks.mk
+-include eco/eco.mk
 
 # Defaults that the flow's fragment may override
 SYNTH_SDC_zmc_slice ?= constraints/zmc_slice_func.sdc
@@ -147,9 +148,11 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Full sign-off of every level, block first. The flow's fragment gives each
-# level's final views as FINAL_<level>, and own checks as SIGNOFF_SCRIPTS.
-signoff: $(addprefix signoff-,$(LEVELS)) $(SIGNOFF_SCRIPTS)
+# Full sign-off of every level, block first, before and after the kit-update
+# ECO. The flow's fragment gives each level's final views as FINAL_<level>,
+# and own checks as SIGNOFF_SCRIPTS; the ECO's fragment adds its levels and
+# checks.
+signoff: $(addprefix signoff-,$(LEVELS)) $(SIGNOFF_SCRIPTS) $(addprefix signoff-,$(ECO_LEVELS)) $(ECO_SCRIPTS)
 
 signoff-zmc_top: signoff-zmc_slice
 

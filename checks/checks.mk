@@ -74,7 +74,9 @@ SIGNOFF_SCRIPTS += top-power
 POWER_RUNS := $(BUILD)/signoff_power
 TOP_POWER_DIR := $(CHECKS_BUILD)/top_power
 TOP_POWER_FINAL ?= build/zmc_top/6_final
-SLICE_POWER_LOAD ?= $(POWER_RUNS)/zmc_slice_load/report.json
+# the slice's sign-off configuration whose power runs the top takes
+POWER_LEVEL ?= zmc_slice
+SLICE_POWER_LOAD ?= $(POWER_RUNS)/$(POWER_LEVEL)_load/report.json
 TOP_BUMPS := signoff/zmc_top_bumps.toml
 TOP_IR_LIMIT = $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["limits"]["ir_drop_pct"])' \
                   signoff/zmc_top.limits.toml)
@@ -115,14 +117,14 @@ SIGNOFF_SCRIPTS += idle-power ir-sum
 .PHONY: idle-power ir-sum
 # Each level's share is printed for the record; the specification's target is
 # the block's, the top and its eight slices together.
-idle-power: $(foreach phase,load idle,$(POWER_RUNS)/zmc_slice_$(phase)/report.json) $(TOP_POWER_DIR)/top_power.json
-	-python3 checks/idle_power.py --level zmc_slice --load $(POWER_RUNS)/zmc_slice_load --idle $(POWER_RUNS)/zmc_slice_idle
+idle-power: $(foreach phase,load idle,$(POWER_RUNS)/$(POWER_LEVEL)_$(phase)/report.json) $(TOP_POWER_DIR)/top_power.json
+	-python3 checks/idle_power.py --level zmc_slice --load $(POWER_RUNS)/$(POWER_LEVEL)_load --idle $(POWER_RUNS)/$(POWER_LEVEL)_idle
 	-python3 checks/idle_power.py --level zmc_top --check $(TOP_POWER_DIR)/top_power.json
 	python3 checks/idle_power.py --level block --block --check $(TOP_POWER_DIR)/top_power.json \
-	  --load $(POWER_RUNS)/zmc_slice_load --idle $(POWER_RUNS)/zmc_slice_idle
+	  --load $(POWER_RUNS)/$(POWER_LEVEL)_load --idle $(POWER_RUNS)/$(POWER_LEVEL)_idle
 
 $(POWER_RUNS)/%/report.json: FORCE
-	level=$(word 1,$(subst _, ,$*))_$(word 2,$(subst _, ,$*)); phase=$(lastword $(subst _, ,$*)); \
+	phase=$(lastword $(subst _, ,$*)); level=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*); \
 	signoff run signoff/$$level.toml --only power -D phase=$$phase --out $(@D) -j $(SIGNOFF_CORES)
 
 # IR drop of a slice and the top together, from the whole sign-off runs

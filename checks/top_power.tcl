@@ -64,12 +64,13 @@ foreach master $macro_masters {
 }
 read_lef $slice_views/$slice_master.lef
 
-# typical corner, every Vt
+# typical corner, every Vt, from KIT_LIB_DIR for another kit release
+set cell_lib_dir [setting KIT_LIB_DIR $platform/lib/NLDM]
 foreach vt {RVT LVT SLVT} {
     foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_$release.lib.gz
+        read_liberty $cell_lib_dir/asap7sc7p5t_${group}_${vt}_TT_nldm_$release.lib.gz
     }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
+    read_liberty $cell_lib_dir/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
 }
 foreach master $macro_masters {
     read_liberty $platform/lib/NLDM/$master.lib

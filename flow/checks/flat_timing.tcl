@@ -53,13 +53,15 @@ foreach file [concat $netlists $parasitics] {
 # kit and macro views at each corner; the slice is read as its netlist, so
 # its own timing views stay out
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+# the standard cells' Liberty of another kit release, for the ECO
+set cell_lib_dir [expr {[info exists ::env(KIT_LIB_DIR)] ? $::env(KIT_LIB_DIR) : $lib_dir}]
 define_corners slow fast
 foreach {corner tag} {slow SS fast FF} {
     foreach vt {RVT LVT SLVT} {
         foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-            read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$release.lib.gz
+            read_liberty -corner $corner $cell_lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$release.lib.gz
         }
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+        read_liberty -corner $corner $cell_lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
     }
     foreach macro {fakeram_256x128 fakeregfile_128x64 fakeram7_64x28} {
         read_liberty -corner $corner $lib_dir/$macro.lib
