@@ -94,6 +94,12 @@ simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) --threads $(TOOL_THREA
 # A netlist from unknown values, kit cells without delays: same arguments
 simulate_gates = $(SIM_TOOL) sim -nospecify -f $(1) --top $(2) --seed $(3) --threads $(TOOL_THREADS) $(4) > $(5) 2>&1
 
+# A netlist from a given start of every sequential cell table (0, 1 or
+# random:SEED), kit cells without delays:
+# $(call simulate_gates_start,FILE_LIST,TOP,SEED,START,PLUSARGS,LOG)
+simulate_gates_start = $(SIM_TOOL) sim -nospecify -f $(1) --top $(2) --seed $(3) --threads $(TOOL_THREADS) \
+                       --build-threads $(TOOL_THREADS) -initreg $(4) $(5) > $(6) 2>&1
+
 # Two states from a random start of the design under test:
 # $(call simulate_random_start,FILE_LIST,TOP,SEED,MODULE,PLUSARGS,LOG)
 simulate_random_start = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) --threads $(TOOL_THREADS) \
