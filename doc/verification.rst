@@ -197,6 +197,54 @@ at random too. From the start of a shift until both resets end, the
 bench therefore holds every output ready low, checks no output and forgets
 every zone's generation, which it learns again as after power-up.
 
+Issue phase
+~~~~~~~~~~~
+
+A slice issues only on even cycles counted from the end of its sweep (ZMC
+specification, Boundary registers and issue), which no port shows directly.
+The RTL runs of ``make bench`` and ``make bench-sim`` therefore also watch
+the issue strobe of all eight slices (``u_sliceN.u_ingress.iss_valid``). The
+check counts core edges from the edge at which a slice's own reset register
+takes a high ``rst_core_n`` from the slice port, so the sweep ends 256 edges
+later and the next cycle is cycle 0. An issue in reset, during the sweep or
+on an odd cycle after it is an error. Checking starts once a reset has
+reached the slice, and a scan shift stops it until the next reset. At the end
+of a run the check prints the number of issues it saw, and a slice that never
+issued fails the run, so the check cannot pass without having run.
+
+The netlists keep no slice internals, and the sign-off's bench may not look
+inside the design, so the check is compiled only where the file list defines
+``ISSUE_PHASE_CHECK`` (``tb/zmc_bench.f``). It is not part of the sign-off's
+bench or netlist runs. ``make bench BENCH_RTL=FOLDER`` runs the bench on a
+copy of the RTL. Two faulty copies were tried, with these results over the
+twelve runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - RTL
+     - Runs failing
+     - Without the check
+     - First error
+   * - As written
+     - 0
+     - 0
+     - none. At least 7 issues checked in every slice and run
+   * - Issue on every cycle after the sweep (phase term removed)
+     - 12
+     - 10 (``refusals`` and ``errors`` pass)
+     - slice 0 on odd cycle 7, cycle 281
+   * - Phase flop on the gated root clock, so it stops while the gate is
+       shut
+     - 12
+     - 0
+     - slice 0 on odd cycle 7, cycle 281
+
+The second fault shows why the check is needed. Every port check passes with
+it, because the pipeline is empty whenever the root gate is shut, yet the
+slice no longer keeps the fixed phase that the specification states.
+
 Figures
 ~~~~~~~
 
@@ -273,6 +321,65 @@ Netlist simulations
 Every bench run is repeated on the synthesized and the final netlist of the
 top, from three random starting states and from all ones. A random start
 stands for the state that scan shift leaves.
+
+Resets on the routed netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make gate-resets`` runs the bench's reset cases on the routed top with its
+eight routed slices, the kit's cell models without delays and the project's
+macro models. The runs are ``test=resets``, the directed cases
+``core_reset``, ``axi_reset`` and ``both_resets``, and ``test=random`` with
+seeds 2 and 3, whose core resets come in mid-traffic. Each run starts twice:
+
+* from random values in every flop (the simulator's random start of the
+  cells' state tables) and in every macro word and read register,
+* from every flop holding 1 and every macro word and read register all ones.
+
+Every flop in the netlists is a scan flop with only a QN output, and
+synthesis keeps each register's polarity, so a register holding 1 shows QN
+low and the all-ones run starts the cells' state tables at 0. The clock-gate
+latches then start closed and take their enable in the first low phase of
+the clock. The file list is made by ``tb/gate_files.py``, together with a
+module bound into the bench that writes the macro words at time 0 and counts
+the flops before the first edge. A run fails when not every flop holds 1 in
+the all-ones start, or when the random start leaves a flop unknown or every
+flop at one value. ``scan_en`` and ``scan_in`` are held low throughout
+(``+scan_en_low``), so the shift step of ``test=resets`` only changes the
+clocks there. The target fails when a netlist is missing or any run fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Run (core cycles)
+     - Random start
+     - All ones
+   * - ``test=resets`` (51,350)
+     - pass, 12.8 s
+     - pass, 15.3 s
+   * - ``test=cases``, the three reset cases (3,805)
+     - pass, 5.8 s
+     - pass, 5.8 s
+   * - ``test=random``, seed 2, core reset at cycle 6,368 (21,493)
+     - pass, 9.1 s
+     - pass, 9.2 s
+   * - ``test=random``, seed 3, core reset at cycle 15,484 (20,821)
+     - pass, 10.2 s
+     - pass, 10.1 s
+
+The eight runs took 80 s of wall time one after another, each on four
+threads. The netlists hold 45,709 flops and 80 macros. With ``scan_en``
+driven by the bench instead, so that the shift step really shifts every
+chain before both resets, ``test=resets`` also passed from both starts.
+
+On a copy of the top netlist in which the D pin of slice 5's reset register
+is tied high, so that no core reset after power-up reaches that slice, seven
+of the eight runs fail. From all ones, lookup results with a tag that no
+lookup carried come out from cycle 19 on. From the random start, the first
+error came after the first core reset that the slice missed, when an append
+to zone 240 got its old write pointer (40) instead of 0. The three reset
+cases from the random start still pass, because none of them uses a zone of
+slice 5 after a reset.
 
 The four-state and scan shift simulations are among the project's own
 checks below.

@@ -1,4 +1,5 @@
 +incdir+tb
++define+ISSUE_PHASE_CHECK
 rtl/zmc_clock_gate.v
 rtl/zmc_counters.v
 rtl/zmc_distributor.v
@@ -26,4 +27,5 @@ macros/fakeram7_64x28.v
 macros/fakeram_256x128.v
 macros/fakeregfile_128x64.v
 tb/cells/ICGx1_ASAP7_75t_R.sv
+tb/zmc_tb_issue_phase.sv
 tb/zmc_tb.sv

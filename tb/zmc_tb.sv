@@ -66,6 +66,12 @@ module zmc_tb;
 
     zmc_top dut (.*);
 
+    // The issue phase is read inside the slices, which a netlist does not
+    // keep, so only the RTL file list defines ISSUE_PHASE_CHECK.
+`ifdef ISSUE_PHASE_CHECK
+    zmc_tb_issue_phase issue_phase ();
+`endif
+
     // Core and AXI clocks share rising edges. Both toggle in one process so
     // that no delta cycle separates them.
     initial begin
@@ -150,6 +156,9 @@ module zmc_tb;
 
     task automatic run_end(bit claimed);
         final_checks();
+`ifdef ISSUE_PHASE_CHECK
+        errors += issue_phase.report();
+`endif
         $display("%s: %0d checks, %0d errors, %0d core cycles", test_name, checks, errors, cycle);
         if (errors == 0 && claimed && checks > 0)
             $display("BENCH PASS");

@@ -1281,16 +1281,20 @@ endtask
 
 // Shift at 10 ns with scan_en high. The RTL holds no scan cells, so there
 // this exercises only the clock gates' test enable and the change of
-// clocks; in a stitched netlist every flop shifts.
+// clocks; in a stitched netlist every flop shifts. With +scan_en_low the
+// netlist stays in functional mode and only the clocks change.
 task automatic scan_shift(int cycles);
+    bit held = $test$plusargs("scan_en_low");
     shift_clocks = 1'b1;
     between_edges();
     scan_garbage = 1'b1;
     model_forget_generations();
-    scan_en = 1'b1;
+    scan_en = !held;
     repeat (cycles) begin
+        bit [16:0] pattern;
         between_edges();
-        scan_in = 17'(random_word());
+        pattern = 17'(random_word());
+        scan_in = held ? '0 : pattern;
     end
     between_edges();
     scan_en = 1'b0;
