@@ -130,7 +130,7 @@ early-%: $$(call early_input,$$*) $$(EARLY_NEEDS_$$*) FORCE
 	signoff run signoff/$*.toml --early $(call early_input,$*) --out $(BUILD)/signoff_early/$* -j $(TOOL_THREADS)
 
 # Continuous integration: every step runs, and the count of misses decides
-CI_STEPS := lint model-test cases four-state signoff-ci synth-slice synth-top $(CI_EXTRA_STEPS) $(FLOW_CI_STEPS) \
+CI_STEPS := lint model-test cases four-state bench signoff-ci synth-slice synth-top $(CI_EXTRA_STEPS) $(FLOW_CI_STEPS) \
   equiv-slice equiv-top early scan-slice scan-top slvt
 
 ci:

@@ -61,8 +61,9 @@ GATE_ARGS_random_3 := +test=random +seed=3
 close := )
 
 .PHONY: gate-resets
+SIGNOFF_SCRIPTS += gate-resets
 gate-resets: TOOL_THREADS = 4
-gate-resets:
+gate-resets: $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST)
 	@mkdir -p $(GATE_DIR)
 	python3 tb/gate_files.py --netlist $(GATE_TOP_NETLIST) --slice-netlist $(GATE_SLICE_NETLIST) \
 		--macros $(MACRO_MODELS) --cells $(GATE_CELL_MODELS) --work $(GATE_DIR)
