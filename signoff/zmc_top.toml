@@ -16,3 +16,4 @@ name = "zmc_slice"
 lef = "build/zmc_slice/abstract/zmc_slice.lef"
 gds = "build/zmc_slice/6_final.gds"
 lib = { slow = "build/zmc_slice/abstract/zmc_slice_slow.lib", typical = "build/zmc_slice/abstract/zmc_slice_typical.lib", fast = "build/zmc_slice/abstract/zmc_slice_fast.lib" }
+report = "build/signoff/zmc_slice/report.json"

@@ -17,6 +17,7 @@ name = "zmc_slice"
 lef = "build/zmc_slice_eco/views/zmc_slice.lef"
 gds = "build/zmc_slice_eco/6_final.gds"
 lib = { slow = "build/zmc_slice_eco/views/zmc_slice_slow.lib", typical = "build/zmc_slice_eco/views/zmc_slice_typical.lib", fast = "build/zmc_slice_eco/views/zmc_slice_fast.lib" }
+report = "build/signoff/zmc_slice_eco/report.json"
 
 # The updated kit: derived Liberty with the banned cells marked dont_use, and
 # extraction rules with the raised wire capacitance
