@@ -130,3 +130,9 @@ $(POWER_RUNS)/%/report.json: FORCE
 # IR drop of a slice and the top together, from the whole sign-off runs
 ir-sum: $(addprefix signoff-,$(LEVELS))
 	python3 checks/ir_sum.py --slice $(BUILD)/signoff/zmc_slice/report.json --top $(BUILD)/signoff/zmc_top/report.json
+
+# Placed instances of the routed layouts, for the record
+SIGNOFF_SCRIPTS += placed-instances
+.PHONY: placed-instances
+placed-instances: build/zmc_slice/6_final.def build/zmc_top/6_final.def
+	python3 checks/placed_instances.py --slice build/zmc_slice/6_final.def --top build/zmc_top/6_final.def

@@ -12,7 +12,7 @@ ECO_LEVELS  := zmc_slice_eco zmc_top_eco
 KIT_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 .PHONY: kit-update kit-update-check eco slice-eco top-eco slice-eco-gds top-eco-gds slice-eco-views top-eco-views \
-        banned-cells eco-flat-timing eco-scan-slice eco-scan-top eco-slvt eco-power eco-ir-sum eco-gate-resets
+        banned-cells eco-flat-timing eco-scan-slice eco-scan-top eco-slvt eco-power eco-ir-sum eco-gate-resets eco-placed-instances
 
 # Derived kit
 kit-update: $(KIT_UPDATE)/banned_cells.txt
@@ -131,7 +131,7 @@ signoff-zmc_top_eco: signoff-zmc_slice_eco
 # The project's own checks on the ECO layouts
 ECO_CHECKS := $(BUILD)/checks_eco
 ECO_SCRIPTS := kit-update-check banned-cells eco-flat-timing eco-scan-slice eco-scan-top eco-slvt \
-               eco-power eco-ir-sum eco-gate-resets
+               eco-power eco-ir-sum eco-gate-resets eco-placed-instances
 
 # No banned instance in any level's final netlist after the ECO, and the same
 # count on the frozen netlists, which must find them
@@ -159,6 +159,9 @@ eco-scan-top: $(TOP_ECO)/6_final.v $(SLICE_ECO)/6_final.v
 eco-gate-resets: $(SLICE_ECO)/6_final.v $(TOP_ECO)/6_final.v
 	$(MAKE) --no-print-directory gate-resets GATE_TOP_NETLIST=$(TOP_ECO)/6_final.v GATE_SLICE_NETLIST=$(SLICE_ECO)/6_final.v \
 	  GATE_DIR=$(ECO_CHECKS)/bench_gate
+
+eco-placed-instances: $(SLICE_ECO)/6_final.def $(TOP_ECO)/6_final.def
+	python3 checks/placed_instances.py --slice $(SLICE_ECO)/6_final.def --top $(TOP_ECO)/6_final.def
 
 eco-slvt: $(SLICE_ECO)/6_final.v $(TOP_ECO)/6_final.v
 	$(MAKE) --no-print-directory slvt SLVT_LAYOUT_zmc_slice=$(SLICE_ECO)/6_final.v SLVT_LAYOUT_zmc_top=$(TOP_ECO)/6_final.v
