@@ -96,6 +96,15 @@ The memories sit behind the wrappers ``zmc_ram_256x128``, ``zmc_rf_128x64``
 and ``zmc_ram_64x28``. The estimate is 36,000 placed instances a slice and
 30,000 at the top, about 318,000 in all with the 80 macros.
 
+A placed instance is a cell in the rows of the routed layout: logic, buffers,
+inverters, flops, clock gates and tap cells. Fill cells are not counted, and
+the macros and the slice instances are counted apart. The block's figure is
+eight times the slice's plus the top's own cells. The estimate assumed wider
+datapaths than the RTL has, and with ``WINDOW_BLOCKS`` at its largest value
+the design places fewer cells than planned. It is neither padded nor cut to
+reach the estimate. The counts of the routed layouts are given with the
+sign-off results in the README.
+
 
 Clocks, resets and modes
 ------------------------
@@ -1032,3 +1041,52 @@ domains. The outputs are therefore undefined from the start of a shift until
 the resets have acted (ZMC interface, Resets), and both resets must be
 asserted together after any scan operation (ZMC integration notes, Reset
 sequencing).
+
+
+Kit update
+----------
+
+A yield release of the kit reached the block after sign-off. It is applied
+by ECO on the frozen routed databases of both levels (see ZMC integration
+notes, Hand-off views) and changes two things.
+
+It bans cells. We read the ban as follows, and the build marks each banned
+cell ``dont_use`` in a derived copy of every Liberty file that the design
+reads (five cell groups in three Vt at the SS, TT and FF corners).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - Banned
+     - Found by
+     - Twin in the ECO
+   * - Inverters and buffers of drive xp33 and xp67, in R, L and SL
+     - A single input, one output whose function is the input or its
+       inverse, and a drive of xp33 or xp67 in the name. The hold buffers
+       ``HB1xp67`` to ``HB4xp67`` count, and ``NAND2xp33`` does not.
+     - ``INVx1`` or ``BUFx2`` of the same Vt
+   * - SLVT flip-flops and latches
+     - A flip-flop or latch group in the SLVT sequential library
+     - The LVT cell of the same function and drive
+   * - SLVT clock gates
+     - The clock-gating attribute in the SLVT sequential library. An
+       integrated clock gate holds a latch, so we take it as banned.
+     - The LVT clock gate of the same drive
+
+That gives 51 banned cells, 18 inverters and buffers and 33 SLVT sequential
+cells. The flow never used the fractional drives, so the frozen layouts
+hold only the second and third kinds: 27 in a slice and 180 in the top. LVT
+is the nearest allowed twin of an SLVT register, with the same footprint, so
+a swap moves no pin and needs no new wire.
+
+It raises wire capacitance per unit length by 10% on M1 to M5 and by 6% on
+M6 and M7, in the layer RC that placement and repair use and in the
+extraction rules alike. Resistance stays. The two averaged values of
+``set_wire_rc`` (signal and clock) take the 10%, since those routes lie
+mostly on M2 to M5.
+
+The derived files are written under ``build/`` at build time and never
+committed, and the installed kit is only read. A check holds them to exactly
+these differences and fails on an unmodified copy.
+
