@@ -40,8 +40,12 @@ are named by their plusargs, directed cases by their names in
      - ``test=resets`` (core reset in mid-traffic, scan shift then both
        resets), cases ``core_reset`` and ``both_resets``,
        ``runs/four_state_1.rst`` (sweep from unknown macro words, then an
-       append and lookups), ``runs/scan_shift_1.rst``. Not yet covered: every
-       bench run at gate level from random and all-ones starts
+       append and lookups), ``runs/scan_shift_1.rst``, ``make gate-resets``
+       (``test=resets``, the three reset cases and ``test=random`` seeds 2 and
+       3 on the routed top and slices, from random flops and macro words and
+       from all ones, with ``scan_en`` held low; fails on a netlist whose slice
+       5 reset register is tied high). Not covered: the other bench runs and
+       the synthesized netlist at gate level
    * - R3
      - The flush queue was checked for one free entry at issue but filled in
        S2, so two operations two cycles apart both took the last entry, and a
@@ -51,8 +55,13 @@ are named by their plusargs, directed cases by their names in
      - Credits taken at issue, two for a completion and one for a fill or
        flush-engine operation.
      - ``test=backpressure`` (flush port stopped while a completion evicts and
-       finishes a page in one operation and the next finishing completion
-       waits for a credit). Not yet covered: pipeline model
+       finishes a page in one operation and the next finishing completion waits
+       for a credit), model runs ``pipeline`` (credits taken at issue),
+       ``pipeline_credits_at_capture`` (one free entry checked at issue: a
+       completion and a flush-engine operation two cycles apart both take the
+       last entry and a dirty page is lost) and
+       ``pipeline_one_completion_credit`` (a completion that evicts and
+       finishes its page on one credit)
    * - R4
      - Two operations three cycles apart read and wrote the zone-state file
        on the same edge, outside the bypass, and two appends to one zone got
@@ -60,8 +69,14 @@ are named by their plusargs, directed cases by their names in
      - high
      - Issue only on even cycles counted from the end of the sweep.
      - ``test=backpressure`` (appends to one zone three cycles apart and at
-       other spacings). Not yet covered: assertion on the issue phase,
-       pipeline model
+       other spacings), the issue-phase assertion in every RTL run of ``make
+       bench`` and ``make bench-sim`` (no slice issues in reset, in its sweep
+       or on an odd cycle after it; fails on RTL copies that issue on every
+       cycle or clock the phase flop from the gated root clock), model runs
+       ``pipeline`` (issue on even cycles), ``pipeline_odd_spacing``
+       (operations three cycles apart: the S1 zone word misses the write) and
+       ``pipeline_odd_spacing_lba`` (the second of two appends to one zone gets
+       the same offset)
    * - R5
      - An append held at the head of a slice's queue for want of window or
        reservation stopped the host port for all eight slices, and its
@@ -135,10 +150,17 @@ are named by their plusargs, directed cases by their names in
        advances only when a zone with data is reset. The fill turnaround is
        bounded.
      - ``test=lookups`` (sixteen rounds of one zone and a late fill of the
-       first), ``test=errors`` (a reset of an empty zone keeps the
-       generation, one of a written zone advances it), cases
-       ``fill_stale_header`` and ``generation_wrap``. Not yet covered:
-       protocol model
+       first), ``test=errors`` (a reset of an empty zone keeps the generation,
+       one of a written zone advances it), cases ``fill_stale_header`` and
+       ``generation_wrap``, model runs ``protocol_header_replace`` and
+       ``protocol_header_merge`` (generation in the header alone: passes with
+       the replace rule, a fill brings old extents back without it),
+       ``protocol_lives`` and ``protocol_merge_always`` (with the full
+       generation the replace rule is not needed) and
+       ``protocol_generation_wrap`` (a fill waiting across more advances than
+       the generation counts). Not model-checked: that only a reset with data
+       advances the generation, since the model bounds the advances and not
+       time
    * - R12
      - An AXI reset alone put the zone geometry back to its defaults under
        live traffic, so an append ran past the programmed capacity and got
@@ -160,12 +182,14 @@ are named by their plusargs, directed cases by their names in
        extent is taken, and the back end merges, only on a full match. The
        header keeps bits [3:0], and a fill whose header differs is dropped
        and counted.
-     - Case ``generation_wrap`` (sixteen resets of a zone with data and a
-       late fill whose header bits match), cases ``fill_stale_header`` and
+     - Case ``generation_wrap`` (sixteen resets of a zone with data and a late
+       fill whose header bits match), cases ``fill_stale_header`` and
        ``fill_merge`` (a fill extent of another full generation refused),
        ``test=lookups`` (sixteen rounds, a late fill of the first, a stale
-       header dropped and counted). Not yet covered: protocol model with the
-       full-generation switch
+       header dropped and counted), model runs ``protocol_lives`` (full
+       generation, passes), ``protocol_header_only`` (header alone: a late fill
+       passes and a lookup returns the old life's address) and
+       ``protocol_generation_wrap`` (the bound on the full generation)
    * - S2
      - The back end moved a failed block to another location and reported
        that address. The slice kept the group's first base, so lookups of the
@@ -184,11 +208,19 @@ are named by their plusargs, directed cases by their names in
      - Each set records one refused zone. While it is recorded, the other
        zones get no new page. The record clears when that zone is admitted,
        reset or finished.
-     - Case ``reservation_starve``, ``test=refusals`` (the record set,
-       refused and cleared by finish and by reset, the starving pattern and
-       the record in one set of every slice), ``test=random`` (sets with all
-       four zones busy). Not yet covered: protocol model with the record
-       switch, pipeline model
+     - Case ``reservation_starve``, ``test=refusals`` (the record set, refused
+       and cleared by finish and by reset, the starving pattern and the record
+       in one set of every slice), ``test=random`` (sets with all four zones
+       busy), model runs ``protocol_set`` and ``pipeline`` (the recorded zone
+       is admitted within one retry once the pages in flight at its refusal
+       complete), ``protocol_no_refused_record`` and
+       ``pipeline_no_refused_record`` (without the record it is refused after
+       they complete). Open: ``protocol_bystander`` fails, because a zone
+       refused for another zone's record is never recorded itself, and is
+       refused again when the recorded zone clears its record with an append
+       that takes no new page and retakes it with its next block. The RTL is
+       frozen, so the fix (keep the record over such an append and hand it to
+       the first zone it refused) is not made
    * - S4
      - A page left the flush queue when sent, while still short of the flash
        back end. A lookup then missed, and the fill fetched for it lacked the
@@ -196,12 +228,13 @@ are named by their plusargs, directed cases by their names in
      - high
      - The page stays in the queue, marked sent, until ``flush_ack``.
        Lookups answer retry until then, and its credit returns with the ack.
-     - Case ``flush_retry``, ``test=lookups`` (retry until the page is
-       taken, and in three sets of every slice an evicted dirty page
-       answering retry behind a stopped flush port, then miss once it is
-       taken), ``test=backpressure`` (lookups of pages queued behind a
-       stopped flush port). Not yet covered: protocol model with the
-       acknowledgement switch
+     - Case ``flush_retry``, ``test=lookups`` (retry until the page is taken,
+       and in three sets of every slice an evicted dirty page answering retry
+       behind a stopped flush port, then miss once it is taken),
+       ``test=backpressure`` (lookups of pages queued behind a stopped flush
+       port), model runs ``protocol_set`` (acknowledged flushes) and
+       ``protocol_no_flush_ack`` (a page freed when sent: a lookup misses while
+       the back end lacks the page)
    * - S5
      - Test was followed by a core reset only, which left the AXI domain and
        the configuration at the values shift had left, so the first append

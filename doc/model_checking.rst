@@ -12,10 +12,12 @@ as a failure.
 
 Each model has a few constants that switch off one rule of the design. A run
 with a rule switched off must fail with a named message, so every check that
-guards a review fix is seen to fail once. Idle fields (an invalid line, a free
-queue entry, a bubble in the pipeline) are left undefined, which keeps them
-from multiplying the states, and a model that reads one is stopped with an
-error.
+guards a review fix is seen to fail once. Wherever the model can show it,
+the message is the fault as a port or the host sees it, and the results
+table names the review case that each run covers. Idle fields (an invalid
+line, a free queue entry, a bubble in the pipeline) are left undefined, which
+keeps them from multiplying the states, and a model that reads one is
+stopped with an error.
 
 
 Protocol model
@@ -43,6 +45,17 @@ life is the zone's current one. Since every completion of a group reports the
 group's base (the back end's obligation), the life is all that tells two bases
 apart. The hardware generation is the life modulo 4 (two bits standing for
 24) and the page header keeps it modulo 2 (one bit standing for four).
+With ``FULL_GENERATION`` off the extents carry no generation, as in the plan
+before review case S1, so the back end merges and a fill is taken on the
+header alone. ``ZONE_LIVES`` sets how many lives the zone of the lives run goes
+through. A fill may be fetched in any of them and delivered in any later one,
+so it waits across at most ``ZONE_LIVES - 1`` advances of the generation.
+
+The review fixes that can be switched off are the full generation
+(``FULL_GENERATION``), the back end's replace rule (``STORE_REPLACE``), the
+refused-zone record (``REFUSED_RECORD``) and the flush acknowledgement
+(``FLUSH_ACK``). Without the acknowledgement a page leaves the queue, and its
+credit returns, as soon as it is sent, and it then waits in the merger.
 
 A completion or fill that misses may take any way of the best class (invalid,
 then clean unpinned, then dirty unpinned). The LRU order picks one of these,
@@ -97,7 +110,7 @@ lives of two zones).
    * - Lives of a zone
      - unbounded
      - 1
-     - 4 (5 in the wrap run)
+     - 4 (5 in the wrap run, 2 in the header runs)
 
 The window is as long as a page, as at 256 blocks, so a zone has at most two
 pages in flight and an append can need two new pages at once.
@@ -117,18 +130,21 @@ them:
 * No dirty page is lost. Every persisted extent of a zone's current life is
   in its line, in the flush queue, on its way to the back end or in the
   back end's store.
-* A lookup below ``dp`` answered mapped gives an extent of the current life,
-  and one answered miss is given only when the back end's store holds the
-  extent, so the fill the read path fetches will have it. Every cached extent
-  is of its zone's current life.
-* A completion never finds its extent cached with another base, so
-  ``EXTENT_CONFLICT`` stays zero with a back end that keeps its obligations.
+* A lookup below ``dp`` answered mapped gives an extent of the current life.
+  One answered miss is given only when the back end's store holds the
+  extent, so the fill the read path fetches will have it.
+* Every cached extent is of its zone's current life. A completion that finds
+  its extent cached with another base keeps the cached one, as the slice
+  does, so this check also keeps ``EXTENT_CONFLICT`` at zero with a back end
+  that keeps its obligations.
 * A completion that misses always finds an unpinned way.
-* While a zone is recorded as refused, the other zones of the set never have
-  more pages in flight than when it was recorded, and no append needs more
-  pages than an idle set has. Pages in flight only drain, so the recorded zone
-  is admitted at its first retry after the other zones' blocks complete. This
-  is the bounded form of the rule's liveness.
+* A zone recorded as refused is admitted within one retry once the pages
+  that the other zones of its set had in flight at its refusal have
+  completed, whatever the other zones ask for meanwhile. A page counts as
+  completed when ``dp`` has passed its end or its zone has nothing in flight.
+  No append needs more pages than an idle set has. Rumur's liveness only asks that a good state stay
+  reachable, which holds even without the record, so the wait is checked as
+  this bound on retries instead.
 * From every state, a state can be reached in which every zone has
   ``dp == wp`` and the flush queue is empty. This is the deadlock check.
   Rumur's own deadlock detection is off, because an append can always be
@@ -149,6 +165,11 @@ What the cut-down sizes leave out:
 * One set and one slice. Other sets share only the flush queue, whose credit
   rules the pipeline model checks.
 * At most one fill in flight, and one refused zone competing with one other.
+* Time. The lives run bounds the generation advances that a fill waits
+  across, not the cycles. The rule that only a reset of a zone with data
+  advances the generation is what turns the fill turnaround of the ZMC
+  interface into such a bound, and it is not checked.
+  A reset of an empty zone never advances the generation in the model.
 * The counters, the response fields and the timing of the top.
 * Power-up, where the generations start from whatever the macros held. The
   model starts with an empty store.
@@ -189,6 +210,14 @@ two edges.
    * - S3
      - Zone word and set flags written.
 
+The review fixes that can be switched off are fixed-phase issue
+(``FIXED_PHASE``, off meaning any spacing of two cycles or more), credits
+taken at issue (``CREDITS_AT_ISSUE``, off meaning that one free queue entry
+is checked at issue and nothing is reserved, as in the plan before review
+case R3), two
+credits for a completion (``TWO_FOR_COMPLETION``) and the refused-zone record
+(``REFUSED_RECORD``).
+
 The zone-state file has one read and one write port and returns the old word
 when a read and a write of one address meet on an edge. The window, tag and
 data memories have one port each, and a read and a write in one cycle is an
@@ -209,6 +238,13 @@ The checks:
   Free credits, credits held in S1 and S2, and queued pages always add up to
   the four entries. No operation captures more pages than the credits it kept,
   and the queue never overflows.
+* No admitted append is given an offset that an earlier append of the same
+  zone life got. This is the host's view of a lost zone-word write. A lost
+  write stops at the S1 check first, unless ``CHECK_STAGES`` is off.
+* The recorded zone is admitted within one retry once the zones that had a
+  page in flight at its refusal have nothing in flight, as in the protocol
+  model. The refusal and the completions are followed in transaction order,
+  at S1 and at a completion's S2.
 
 Two zones share one set of one way with a reservation limit of one page.
 Each zone has one page (capacity 4, two extents of two blocks), the window is
@@ -233,102 +269,186 @@ What this leaves out:
 The queue keeps the design's four entries, so that two completions that both
 keep their credits can be in flight at once.
 
+The run with credits checked at capture leaves out lookups (``LOOKUPS``
+off), which take issue slots but no credits. It needs one thread to give the
+shortest trace, and with lookups it took about four of the five minutes.
+
 
 Results
 -------
 
-The table is from one ``make model`` run on the project machine. Times are
-Rumur's own and vary by about 10% with the machine's load. The failing runs
-use one thread where that is quick enough, which gives the shortest trace and
-the same one every time. A clean ``make model`` takes about eight minutes.
+The table is from one run of every target on the project machine, one after
+another, while other jobs shared it. The check time is Rumur's own, and the
+wall time adds generating and compiling the verifier. Both vary by about a
+fifth with the machine's load. A clean ``make model`` takes about 17
+minutes. The pipeline run is the nearest to the limit. If it passes five
+minutes, lookups are the first thing to leave out, as the run with credits
+checked at capture does. The case column names the review case of the ZMC
+design review that a run covers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 10 14 10 10 14
+   :widths: 20 20 8 24 8 10 5 5
 
    * - Run
-     - Outcome
+     - Switches
+     - Case
+     - Expected
+     - Result
      - States
-     - Time (s)
-     - Threads
-     - State size (bits)
+     - Check (s)
+     - Wall (s)
    * - ``protocol_set``
+     - none
+     - S3, S4
      - pass
-     - 1,040,862
-     - 74
-     - 4
-     - 213
+     - pass
+     - 1,038,229
+     - 111
+     - 132
    * - ``protocol_lives``
+     - ``LIVES_RUN``
+     - R11, S1
+     - pass
      - pass
      - 565,238
-     - 20
-     - 4
-     - 227
+     - 25
+     - 44
    * - ``pipeline``
+     - none
+     - R3, R4, S3
+     - pass
      - pass
      - 37,120,084
-     - 165
-     - 4
-     - 314
+     - 213
+     - 237
    * - ``protocol_merge_always``
+     - ``LIVES_RUN``, ``STORE_REPLACE`` off
+     - R11
+     - pass
      - pass
      - 808,677
-     - 28
-     - 4
-     - 227
+     - 40
+     - 58
+   * - ``protocol_header_replace``
+     - ``LIVES_RUN``, ``FULL_GENERATION`` off, ``ZONE_LIVES`` 2
+     - R11
+     - pass
+     - pass
+     - 35,419
+     - 1
+     - 24
+   * - ``protocol_header_merge``
+     - as above, ``STORE_REPLACE`` off
+     - R11
+     - "cached extents belong to the zone's current life"
+     - fails
+     - 36,060
+     - 5
+     - 26
    * - ``protocol_header_only``
+     - ``LIVES_RUN``, ``FULL_GENERATION`` off, ``CHECK_BASES`` off
+     - S1
+     - "lookup answered mapped gives the current life's address"
      - fails
      - 9,401
-     - 0
      - 1
-     - 227
+     - 21
    * - ``protocol_generation_wrap``
+     - ``LIVES_RUN``, ``ZONE_LIVES`` 5, ``CHECK_BASES`` off
+     - R11, S1
+     - "lookup answered mapped gives the current life's address"
      - fails
      - 16,395
-     - 1
-     - 1
-     - 227
+     - 2
+     - 22
    * - ``protocol_no_flush_ack``
+     - ``FLUSH_ACK`` off
+     - S4
+     - "lookup answered miss only when the back end holds the extent"
      - fails
      - 1,632
      - 0
-     - 1
-     - 213
+     - 22
    * - ``protocol_no_refused_record``
+     - ``REFUSED_RECORD`` off
+     - S3
+     - "recorded zone admitted within one retry once its set's earlier pages complete"
      - fails
-     - 4,444
+     - 1,683
      - 0
+     - 20
+   * - ``protocol_bystander``
+     - ``CHECK_BYSTANDER`` on
+     - S3 (open)
+     - "zone refused for another zone's record waits for that record only"
+     - fails
+     - 7,130
      - 1
-     - 213
+     - 22
    * - ``protocol_pin_when_idle``
+     - ``PIN_IN_FLIGHT_ONLY`` off
+     - none
+     - "completion found no unpinned way"
      - fails
      - 672
      - 0
-     - 1
-     - 213
+     - 22
    * - ``pipeline_odd_spacing``
+     - ``FIXED_PHASE`` off
+     - R4
+     - "S1 zone word differs from transaction order"
      - fails
      - 316
      - 0
-     - 1
-     - 314
-   * - ``pipeline_credits_at_capture``
+     - 30
+   * - ``pipeline_odd_spacing_lba``
+     - ``FIXED_PHASE`` off, ``CHECK_STAGES`` off
+     - R4
+     - "append address handed out twice"
      - fails
-     - 10,559,003
-     - 32
-     - 4
-     - 314
+     - 316
+     - 0
+     - 30
+   * - ``pipeline_credits_at_capture``
+     - ``CREDITS_AT_ISSUE`` off, ``LOOKUPS`` off
+     - R3
+     - "flush queue overflow, dirty page lost"
+     - fails
+     - 8,118,080
+     - 158
+     - 190
+   * - ``pipeline_one_completion_credit``
+     - ``TWO_FOR_COMPLETION`` off
+     - R3
+     - "operation captured more pages than its credits"
+     - fails
+     - 2,096,576
+     - 38
+     - 70
    * - ``pipeline_page_credit_in_s1``
+     - ``KEEP_PAGE_CREDIT`` off
+     - R3
+     - "operation captured more pages than its credits"
      - fails
      - 106,917
-     - 1
-     - 1
-     - 314
+     - 2
+     - 28
+   * - ``pipeline_no_refused_record``
+     - ``REFUSED_RECORD`` off
+     - S3
+     - "recorded zone admitted within one retry once its set's earlier pages complete"
+     - fails
+     - 21,310
+     - 0
+     - 29
 
-The design as specified passes both models. Every failing run fails with the
-message it is expected to print, and its trace is in its log. The merge-always
-run shows that the back end's replace rule is not what keeps old extents out
-of the cache (see below).
+The design as specified passes both models, and every failing run fails with
+the message it is expected to print. Its trace is in its log. The
+merge-always run shows that the back end's replace rule is not what keeps old
+extents out of the cache (see below). ``protocol_bystander`` is not a rule
+taken out. It checks a bounded wait that the design does not give, and stays
+listed as open until the specification decides on it.
 
 
 What the models decided
@@ -352,7 +472,11 @@ specification or the ZMC interface should be stated there.
 * The per-extent check of the full generation is what keeps old extents out.
   A back end that always merges under the mask passes, so its replace rule is
   not needed for correctness. The fill turnaround bound is not needed either,
-  since the lives run lets a fill wait across all four lives.
+  since the lives run lets a fill wait across all four lives. Without the
+  full generation both are needed. With the header alone and fills kept
+  within its values the design passes (``protocol_header_replace``), and
+  without the replace rule a merged page brings old extents back
+  (``protocol_header_merge``).
 * The full generation must not wrap while a page of an older life of the
   zone can still come back from the back end. With a 2-bit generation a stale
   page passes after four advances (``protocol_generation_wrap``). At 24 bits
@@ -366,9 +490,21 @@ specification or the ZMC interface should be stated there.
 * A fill that brings nothing the line lacks takes no way and changes nothing.
   A lookup matches a queued page of any generation.
 * The host must retry a status 6 append, or reset or finish its zone,
-  because a recorded zone blocks new pages for the others. The model proves
-  only that the record is released when the zone is admitted, reset or
-  finished.
+  because a recorded zone blocks new pages for the others. The recorded zone
+  is then admitted within one retry once the pages in flight at its refusal
+  complete.
+* The record bounds the wait of the recorded zone only. A zone refused
+  because another zone is recorded is not recorded itself, and the record can
+  pass to another zone, or back to the same one, before its retry. The
+  recorded zone clears its own record with an append that needs no new page
+  and takes it again with the next one, so the other zone is refused by two
+  records in turn (``protocol_bystander``, with two zones). With four zones
+  the record can pass among three of them, and nothing in the rule bounds the
+  fourth zone's wait, though the two-zone model cannot show that. The
+  specification should decide whether that wait needs a bound, for example
+  by not clearing the record on an append that takes no new page and by
+  handing it on to the first zone that it refused. Until then this run is
+  listed as open.
 * In the pipeline, every operation reads the set flags in S0 and is a bypass
   source in S3, lookups included (they move the LRU order). Unused credits
   return at the end of S1, and a completion keeps its page credit only when
@@ -392,7 +528,8 @@ Generation compared in the header only (``protocol_header_only``)
   lookup of block 0 misses and the read path fetches page 0. Two core resets
   follow. A appends one block, the old fill arrives and passes the 1-bit
   header check, and the completion of block 0 finds the old extent with
-  another base. A lookup of block 0 would now return the old life's address.
+  another base and keeps it. A lookup of block 0 then returns the old life's
+  address.
 
   At full size, zone A appends and completes 256 blocks, so page 0 is
   flushed, and four other pages of the set evict its line. The bench looks up
@@ -408,6 +545,17 @@ Generation wrap (``protocol_generation_wrap``)
   the 2-bit full generation equals the old one. There is no bench test,
   because at 24 bits the wrap needs 2^24 advances. The bound goes into the
   specification instead.
+
+Header generation without the replace rule (``protocol_header_merge``)
+  In the model, zone A writes and persists all three pages in its first
+  life, page 0 and page 1 are finished and stored, and the flush engine
+  sends page 2 with both extents. After a core reset, A writes the pages
+  again. Page 2 gets only block 8 and is flushed with its first extent, which
+  the back end merges into the stored page although the header differs. The
+  fill of page 2 then brings the second extent of the first life into the
+  cache. There is no bench test, because the design carries the full
+  generation, with which the same back end passes
+  (``protocol_merge_always``).
 
 Page retired before the back end has it (``protocol_no_flush_ack``)
   In the model, zone A persists its only block. Zone B has page 0 in flight,
@@ -427,9 +575,11 @@ Page retired before the back end has it (``protocol_no_flush_ack``)
 
 Starvation without the refused-zone record (``protocol_no_refused_record``)
   In the model, with a limit of two pages, zones A and B have one page each in
-  flight. B asks for a second page, is refused and is recorded. B's blocks
-  then complete, and A asks for a second page and is admitted, so B's retry is
-  refused again. With the record, A gets status 6 until B is admitted.
+  flight. B asks for a second page, is refused and is recorded. A's only
+  block in flight completes, so the page A held at the refusal is done, and A
+  asks for a new page and is admitted. B's retry is refused although the
+  pages it waited for have completed. With the record, A gets status 6 and
+  B's retry is admitted.
 
   At full size, B and C each append 256 blocks, complete block 0 and append
   one more block, so each has two pages in flight and the count is 4. A's
@@ -437,6 +587,14 @@ Starvation without the refused-zone record (``protocol_no_refused_record``)
   to 255, which frees one page. D's append of one block must get 6 while A is
   recorded. A's retry is admitted, which clears the record, and D's next
   retry gets 6 until another page frees.
+
+Zone refused for another zone's record (``protocol_bystander``)
+  In the model, with a limit of two pages, zones A and B have page 0 in
+  flight. B asks for page 1 and is recorded, and then A asks for page 1 and
+  is refused for B's record. B appends one more block in page 0, which needs
+  no new page, is admitted and clears the record. B's next block needs page
+  1, so B is refused and recorded again, and A's retry is refused again.
+  There is no bench test until the specification settles the rule.
 
 Page pinned with nothing in flight (``protocol_pin_when_idle``)
   In the model, zone A persists its only block, so ``dp == wp == 1``. Zone B
@@ -461,17 +619,23 @@ Issue at odd spacing (``pipeline_odd_spacing``)
   word and is given the same offset. A finish followed by an append three
   cycles later lets the append into a full zone in the same way.
 
+  With the stage checks off (``pipeline_odd_spacing_lba``) the trace runs
+  on, and the second append is given offset 0 again.
+
   At full size, two appends to one zone reach the slice three cycles apart
   and must get offsets 0 and n. A finish and then an append to one zone at the
   same spacing must give the append status 2. An assertion in the slice
   checks that operations issue only on even cycles.
 
 Credits checked at capture (``pipeline_credits_at_capture``)
-  In the model, with one way, zones A and B take turns completing blocks, and
-  each completion evicts the other zone's dirty line while no
-  acknowledgement comes back. With three pages queued, one more completion
-  evicts the other zone's dirty line and also finishes its own page. Only one
-  entry was free at issue, so one of the two pages is lost.
+  In the model, with one way, zones A and B take turns appending one block
+  and completing it, and each completion evicts the other zone's dirty line
+  while no acknowledgement comes back. With three pages queued, A's
+  completion of block 2 issues on the one free entry and evicts B's line in
+  its S2. The flush engine issues two cycles later, on the edge of that
+  capture, still sees one free entry, and takes A's new line, which is dirty
+  and unpinned because A has nothing in flight. Both operations took the last
+  entry, and the fifth page is lost.
 
   At full size, ``fbe_flush_ready`` is held low while completions in one set
   evict dirty lines until three pages are queued. Then comes a completion
@@ -480,6 +644,14 @@ Credits checked at capture (``pipeline_credits_at_capture``)
   wait for credits. When ``fbe_flush_ready`` rises, every evicted and finished
   page must appear on ``fbe_flush`` in order, and no lookup may answer miss
   for a page before the port took it.
+
+One credit for a completion (``pipeline_one_completion_credit``)
+  In the model, zone A appends blocks 0 to 2 and completes them, so its line
+  is dirty and, with nothing in flight, unpinned. Zone B appends and
+  completes block 0, which evicts A's line. A appends block 3 and completes it. That completion misses, evicts
+  B's dirty line and finishes A's page, two pages on one credit. At full
+  size, the back-pressure run's R3 sequence below has a completion that
+  evicts and finishes its page in one operation with the flush port stopped.
 
 Page credit returned in S1 (``pipeline_page_credit_in_s1``)
   In the model, a zone appends blocks 0 to 3 and completes them in order, one
@@ -499,3 +671,11 @@ Page credit returned in S1 (``pipeline_page_credit_in_s1``)
   needed by every completion, the fault shows only as a count that stays one
   too high, so the test that catches it is one that fills the queue
   afterwards.
+
+Starvation in the pipeline (``pipeline_no_refused_record``)
+  In the model, with a limit of one page, zone A appends one block and zone
+  B's append is refused and recorded. A's block completes, A appends again
+  and is admitted, and B's retry two cycles later is refused. With the record
+  the bypassed flags refuse A's append. At full size, case
+  ``reservation_starve`` checks that the other zones are refused new pages
+  once they drain while the record stands.

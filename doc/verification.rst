@@ -292,13 +292,15 @@ contiguous persisted blocks, the window agrees with the persisted blocks, the
 reservation count equals the pages in flight), ownership and data (no
 persisted extent is lost between the cache, the flush queue, the way to the
 back end and its store, and every cached or stored extent carries its group's
-base), and that a recorded zone waits only for pages already in flight.
-Liveness properties require that in-flight blocks can always complete and the
-flush queue can always drain, which rules out deadlock. The full generation,
-the refused-zone record and the flush acknowledgement each have a switch, so
-that turning one off shows the counterexample it answers. The model leaves
-out the wrap of the full generation, more than one set, the top and all
-timing.
+base), and that a recorded zone is admitted within one retry once its set's
+earlier pages complete. Liveness properties require that in-flight blocks can
+always complete and the flush queue can always drain, which rules out
+deadlock. The full generation, the refused-zone record and the flush
+acknowledgement each have a switch, so that turning one off shows the
+counterexample it answers, and the number of zone lives that a late fill may
+wait across is a constant. The model leaves out more than one set, the top
+and all timing. The runs and their results are in the ZMC model checking
+document.
 
 The pipeline model follows one slice cycle by cycle. It has issue on even
 cycles, stages S0 to S3, the zone-state file that returns the old word on a

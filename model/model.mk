@@ -5,12 +5,16 @@ MODEL_CC ?= cc
 MODEL_DIR := build/model
 MODEL_THREADS := 4
 MODEL_TIME_LIMIT := 300
+
+# Unpacked states take more memory (about 2.5 GB in the pipeline run) and cut
+# about an eighth of the time, which keeps the pipeline run well inside the limit.
+MODEL_RUMUR_FLAGS := --pack-state off
 MODEL_MK := $(lastword $(MAKEFILE_LIST))
 
 # Each run is a model with some constants changed. A run that expects "pass"
 # must find no error; any other expectation is the message its error must print.
-# Failing runs use one thread where that is quick enough, because a single
-# thread gives the shortest trace and the same one every time.
+# Failing runs use one thread, because a single thread gives the shortest
+# trace and the same one every time.
 
 model_protocol_set.source := model/zmc_protocol.m
 model_protocol_set.edits :=
@@ -24,55 +28,98 @@ model_pipeline.source := model/zmc_pipeline.m
 model_pipeline.edits :=
 model_pipeline.expect := pass
 
-# the back end's replace rule is not needed once every extent carries the full generation
+# R11: the back end's replace rule is not needed once every extent carries the full generation
 model_protocol_merge_always.source := model/zmc_protocol.m
 model_protocol_merge_always.edits := LIVES_RUN=true STORE_REPLACE=false
 model_protocol_merge_always.expect := pass
 
+# R11: the generation in the page header alone, with fills kept within its two values
+model_protocol_header_replace.source := model/zmc_protocol.m
+model_protocol_header_replace.edits := LIVES_RUN=true FULL_GENERATION=false ZONE_LIVES=2
+model_protocol_header_replace.expect := pass
+
 # rules taken out, each must fail
+
+# R11: the same without the replace rule
+model_protocol_header_merge.source := model/zmc_protocol.m
+model_protocol_header_merge.edits := LIVES_RUN=true FULL_GENERATION=false ZONE_LIVES=2 STORE_REPLACE=false
+model_protocol_header_merge.expect := cached extents belong to the zone's current life
+model_protocol_header_merge.threads := 1
+
+# S1: the page header wraps while a fill waits
 model_protocol_header_only.source := model/zmc_protocol.m
 model_protocol_header_only.edits := LIVES_RUN=true CHECK_BASES=false FULL_GENERATION=false
-model_protocol_header_only.expect := completion disagrees with the cached extent
+model_protocol_header_only.expect := lookup answered mapped gives the current life's address
 model_protocol_header_only.threads := 1
 
+# R11 and S1: a fill waits across more advances than the full generation counts
 model_protocol_generation_wrap.source := model/zmc_protocol.m
-model_protocol_generation_wrap.edits := LIVES_RUN=true CHECK_BASES=false GENERATION_WRAP=true
-model_protocol_generation_wrap.expect := completion disagrees with the cached extent
+model_protocol_generation_wrap.edits := LIVES_RUN=true CHECK_BASES=false ZONE_LIVES=5
+model_protocol_generation_wrap.expect := lookup answered mapped gives the current life's address
 model_protocol_generation_wrap.threads := 1
 
+# S4
 model_protocol_no_flush_ack.source := model/zmc_protocol.m
 model_protocol_no_flush_ack.edits := FLUSH_ACK=false
-model_protocol_no_flush_ack.expect := lookup below dp answers from the current life
+model_protocol_no_flush_ack.expect := lookup answered miss only when the back end holds the extent
 model_protocol_no_flush_ack.threads := 1
 
+# S3
 model_protocol_no_refused_record.source := model/zmc_protocol.m
 model_protocol_no_refused_record.edits := REFUSED_RECORD=false
-model_protocol_no_refused_record.expect := recorded zone waits only for pages already in flight
+model_protocol_no_refused_record.expect := recorded zone admitted within one retry once its set's earlier pages complete
 model_protocol_no_refused_record.threads := 1
+
+# S3, open: a zone refused for another zone's record is refused again by a later record
+model_protocol_bystander.source := model/zmc_protocol.m
+model_protocol_bystander.edits := CHECK_BYSTANDER=true
+model_protocol_bystander.expect := zone refused for another zone's record waits for that record only
+model_protocol_bystander.threads := 1
 
 model_protocol_pin_when_idle.source := model/zmc_protocol.m
 model_protocol_pin_when_idle.edits := PIN_IN_FLIGHT_ONLY=false
 model_protocol_pin_when_idle.expect := completion found no unpinned way
 model_protocol_pin_when_idle.threads := 1
 
+# R4: the missed write as the stage check sees it, and as the host sees it
 model_pipeline_odd_spacing.source := model/zmc_pipeline.m
 model_pipeline_odd_spacing.edits := FIXED_PHASE=false
 model_pipeline_odd_spacing.expect := S1 zone word differs from transaction order
 model_pipeline_odd_spacing.threads := 1
 
+model_pipeline_odd_spacing_lba.source := model/zmc_pipeline.m
+model_pipeline_odd_spacing_lba.edits := FIXED_PHASE=false CHECK_STAGES=false
+model_pipeline_odd_spacing_lba.expect := append address handed out twice
+model_pipeline_odd_spacing_lba.threads := 1
+
+# R3: free entries counted at issue but not reserved, and one credit for a completion
 model_pipeline_credits_at_capture.source := model/zmc_pipeline.m
-model_pipeline_credits_at_capture.edits := CREDITS_AT_ISSUE=false
+model_pipeline_credits_at_capture.edits := CREDITS_AT_ISSUE=false LOOKUPS=false
 model_pipeline_credits_at_capture.expect := flush queue overflow, dirty page lost
+model_pipeline_credits_at_capture.threads := 1
+
+model_pipeline_one_completion_credit.source := model/zmc_pipeline.m
+model_pipeline_one_completion_credit.edits := TWO_FOR_COMPLETION=false
+model_pipeline_one_completion_credit.expect := operation captured more pages than its credits
+model_pipeline_one_completion_credit.threads := 1
 
 model_pipeline_page_credit_in_s1.source := model/zmc_pipeline.m
 model_pipeline_page_credit_in_s1.edits := KEEP_PAGE_CREDIT=false
 model_pipeline_page_credit_in_s1.expect := operation captured more pages than its credits
 model_pipeline_page_credit_in_s1.threads := 1
 
+# S3
+model_pipeline_no_refused_record.source := model/zmc_pipeline.m
+model_pipeline_no_refused_record.edits := REFUSED_RECORD=false
+model_pipeline_no_refused_record.expect := recorded zone admitted within one retry once its set's earlier pages complete
+model_pipeline_no_refused_record.threads := 1
+
 model_runs := protocol_set protocol_lives pipeline protocol_merge_always \
-  protocol_header_only protocol_generation_wrap protocol_no_flush_ack \
-  protocol_no_refused_record protocol_pin_when_idle \
-  pipeline_odd_spacing pipeline_credits_at_capture pipeline_page_credit_in_s1
+  protocol_header_replace protocol_header_merge protocol_header_only \
+  protocol_generation_wrap protocol_no_flush_ack protocol_no_refused_record \
+  protocol_bystander protocol_pin_when_idle pipeline_odd_spacing pipeline_odd_spacing_lba \
+  pipeline_credits_at_capture pipeline_one_completion_credit \
+  pipeline_page_credit_in_s1 pipeline_no_refused_record
 
 model_logs := $(foreach r,$(model_runs),$(MODEL_DIR)/zmc_$(r).log)
 
@@ -86,7 +133,7 @@ $(MODEL_DIR)/zmc_$(1).log: $$(model_$(1).source) $(MODEL_MK)
 	@mkdir -p $(MODEL_DIR)
 	sed -e '' $$(foreach e,$$(model_$(1).edits),$$(call model_edit,$$(e))) $$(model_$(1).source) > $(MODEL_DIR)/zmc_$(1).m
 	$$(foreach e,$$(model_$(1).edits),$$(call model_edit_check,$$(e),$(MODEL_DIR)/zmc_$(1).m) &&) true
-	$(RUMUR) --threads $$(or $$(model_$(1).threads),$(MODEL_THREADS)) --deadlock-detection off --output $(MODEL_DIR)/zmc_$(1).c $(MODEL_DIR)/zmc_$(1).m
+	$(RUMUR) --threads $$(or $$(model_$(1).threads),$(MODEL_THREADS)) --deadlock-detection off $(MODEL_RUMUR_FLAGS) --output $(MODEL_DIR)/zmc_$(1).c $(MODEL_DIR)/zmc_$(1).m
 	$(MODEL_CC) -O2 -mcx16 -o $(MODEL_DIR)/zmc_$(1) $(MODEL_DIR)/zmc_$(1).c -lpthread
 	status=0; timeout $(MODEL_TIME_LIMIT) $(MODEL_DIR)/zmc_$(1) > $(MODEL_DIR)/zmc_$(1).out 2>&1 || status=$$$$?; \
 	if [ $$$$status -eq 124 ]; then echo "zmc_$(1): no result within $(MODEL_TIME_LIMIT) s"; exit 1; fi; \
@@ -94,7 +141,7 @@ $(MODEL_DIR)/zmc_$(1).log: $$(model_$(1).source) $(MODEL_MK)
 	  [ $$$$status -eq 0 ] && grep -q 'No error found' $(MODEL_DIR)/zmc_$(1).out \
 	    || { echo "zmc_$(1): expected no error, see $(MODEL_DIR)/zmc_$(1).out"; exit 1; }; \
 	else \
-	  [ $$$$status -eq 1 ] && grep -qF '$$(model_$(1).expect)' $(MODEL_DIR)/zmc_$(1).out \
+	  [ $$$$status -eq 1 ] && grep -qF "$$(model_$(1).expect)" $(MODEL_DIR)/zmc_$(1).out \
 	    || { echo "zmc_$(1): expected the error '$$(model_$(1).expect)', see $(MODEL_DIR)/zmc_$(1).out"; exit 1; }; \
 	fi
 	mv $(MODEL_DIR)/zmc_$(1).out $$@

@@ -4,9 +4,17 @@ const
   -- review fixes, each can be switched off to see its failure
   FIXED_PHASE: true;
   CREDITS_AT_ISSUE: true;
+  TWO_FOR_COMPLETION: true;
+  REFUSED_RECORD: true;
 
   -- S1 keeps a completion's page credit when its block is at dp
   KEEP_PAGE_CREDIT: true;
+
+  -- internal checks of what each stage reads, off when a trace that ends at a port is wanted
+  CHECK_STAGES: true;
+
+  -- lookups take issue slots but no credits, and are left out where only the credits matter
+  LOOKUPS: true;
 
   -- sizes: two zones share one set of one way, so every completion that
   -- misses evicts the other zone's line
@@ -121,6 +129,13 @@ var
   -- back end: completions already sent
   issued: array[Slot] of array[Block] of boolean;
 
+  -- host: offsets handed out in this life of each zone
+  given: array[Slot] of Pointer;
+
+  -- Zones that still hold a page they had in flight when the recorded zone
+  -- was refused. Kept in transaction order, at S1 and at a completion's S2.
+  holding: array[Slot] of boolean;
+
 -- operation classes
 
 function namesSlot(k: OpKind): boolean;
@@ -151,7 +166,7 @@ end;
 function creditsFor(k: OpKind): Credit;
 begin
   if k = Complete then
-    return 2;
+    return (TWO_FOR_COMPLETION ? 2 : 1);
   elsif k = Fill | k = FlushLine then
     return 1;
   end;
@@ -223,6 +238,28 @@ begin
     return stage[3].flags;
   end;
   return flags;
+end;
+
+-- refused-zone record
+procedure recordRefusal(s: Slot);
+var word: ZoneWord;
+begin
+  for y: Slot do
+    word := expectedWord(y);
+    holding[y] := y != s & pages(word.dp, word.wp) > 0;
+  end;
+end;
+
+procedure clearHolding();
+begin
+  for y: Slot do
+    holding[y] := false;
+  end;
+end;
+
+function settled(): boolean;
+begin
+  return forall y: Slot do !holding[y] end;
 end;
 
 procedure clearOp(var op: Op);
@@ -308,7 +345,7 @@ begin
     else
       word := zoneRead;
     end;
-    assert word = expectedWord(op.slot) "S1 zone word differs from transaction order";
+    assert !CHECK_STAGES | word = expectedWord(op.slot) "S1 zone word differs from transaction order";
     op.word := word;
   end;
 
@@ -318,16 +355,16 @@ begin
     else
       f := flagsRead;
     end;
-    assert f = expectedFlags() "S1 set flags differ from transaction order";
+    assert !CHECK_STAGES | f = expectedFlags() "S1 set flags differ from transaction order";
   end;
 
   if readsTags(op.kind) then
-    assert tagRead = tagRam "S1 tags differ from transaction order";
+    assert !CHECK_STAGES | tagRead = tagRam "S1 tags differ from transaction order";
     t := tagRead;
   end;
 
   if readsWindow(op.kind) then
-    assert windowRead = windowRam[op.slot] "S1 window word differs from transaction order";
+    assert !CHECK_STAGES | windowRead = windowRam[op.slot] "S1 window word differs from transaction order";
     op.window := windowRead;
   end;
 
@@ -341,24 +378,30 @@ begin
     if word.state != Full & word.wp + op.count <= ZONE_CAP
        & word.wp + op.count - word.dp <= WINDOW_BLOCKS then
       need := pages(word.dp, word.wp + op.count) - pages(word.dp, word.wp);
-      if need > 0 & f.refused & f.refusedSlot != op.slot then
+      if REFUSED_RECORD & need > 0 & f.refused & f.refusedSlot != op.slot then
         op.accept := false;
       elsif f.reserved + need > RESERVATION_LIMIT then
+        assert !(f.refused & f.refusedSlot = op.slot & settled())
+          "recorded zone admitted within one retry once its set's earlier pages complete";
         if !f.refused then
           f.refused := true;
           f.refusedSlot := op.slot;
+          recordRefusal(op.slot);
         end;
       else
         op.accept := true;
       end;
     end;
     if op.accept then
+      assert word.wp >= given[op.slot] "append address handed out twice";
       word.wp := word.wp + op.count;
+      given[op.slot] := word.wp;
       word.state := (word.wp = ZONE_CAP ? Full : Open);
       f.reserved := f.reserved + need;
       if f.refused & f.refusedSlot = op.slot then
         f.refused := false;
         undefine f.refusedSlot;
+        clearHolding();
       end;
       for w: Way do
         if t[w].valid & t[w].slot = op.slot then
@@ -373,6 +416,7 @@ begin
     if f.refused & f.refusedSlot = op.slot then
       f.refused := false;
       undefine f.refusedSlot;
+      clearHolding();
     end;
     op.word := word;
 
@@ -402,7 +446,10 @@ begin
       if f.refused & f.refusedSlot = op.slot then
         f.refused := false;
         undefine f.refusedSlot;
+        clearHolding();
       end;
+      given[op.slot] := 0;
+      holding[op.slot] := false;
     end;
     op.word := word;
 
@@ -493,6 +540,10 @@ begin
 
   -- credits the operation cannot use come back at the end of S1
   if CREDITS_AT_ISSUE then
+    -- an operation keeps no more than it took, which matters only with one credit for a completion
+    if keep > op.held then
+      keep := op.held;
+    end;
     credits := credits + (op.held - keep);
     op.held := keep;
   end;
@@ -511,7 +562,7 @@ begin
   lineWay := WAYS;
   if (op.kind = Complete | op.kind = Lookup | op.kind = Fill & op.accept | op.kind = FlushLine)
      & op.way < WAYS then
-    assert dataRead = dataRam[op.way] "S2 data differs from transaction order";
+    assert !CHECK_STAGES | dataRead = dataRam[op.way] "S2 data differs from transaction order";
   end;
 
   switch op.kind
@@ -542,6 +593,9 @@ begin
     end;
     op.flags.reserved := op.flags.reserved
                        - (pages(oldDp, op.word.wp) - pages(op.word.dp, op.word.wp));
+    if op.word.dp = op.word.wp then
+      holding[op.slot] := false;
+    end;
 
     if oldDp < (op.page + 1) * PAGE_BLOCKS & op.word.dp >= (op.page + 1) * PAGE_BLOCKS & dirty then
       push(op.slot, op.page);
@@ -775,6 +829,8 @@ begin
     for b: Block do
       issued[s][b] := false;
     end;
+    given[s] := 0;
+    holding[s] := false;
   end;
   for w: Way do
     tagRam[w].valid := false;
@@ -876,7 +932,7 @@ end;
 
 ruleset s: Slot; g: 0..ZONE_CAP / EXTENT_BLOCKS - 1 do
   rule "issue lookup"
-    canIssue(Lookup)
+    LOOKUPS & canIssue(Lookup)
   ==>
   var op: Op;
   begin

@@ -14,11 +14,12 @@ const
   -- a page is pinned only while its zone has blocks in flight
   PIN_IN_FLIGHT_ONLY: true;
 
-  -- one life more than the generation counts
-  GENERATION_WRAP: false;
-
   -- internal check of cached extents, off when a trace that ends at a port is wanted
   CHECK_BASES: true;
+
+  -- bounded wait also for a zone refused because another zone is recorded,
+  -- which the record does not give
+  CHECK_BYSTANDER: false;
 
   -- sizes
   ZONES: (LIVES_RUN ? 1 : 2);
@@ -38,7 +39,11 @@ const
   -- full generation 2 bits, page header 1 bit
   GENERATIONS: 4;
   HEADER_GENERATIONS: 2;
-  LIVES: (LIVES_RUN ? (GENERATION_WRAP ? GENERATIONS + 1 : GENERATIONS) : 1);
+
+  -- Lives of the zone in the lives run. A fill can wait across all of them,
+  -- so the generation advances it sees are bounded by ZONE_LIVES - 1.
+  ZONE_LIVES: GENERATIONS;
+  LIVES: (LIVES_RUN ? ZONE_LIVES : 1);
 
 type
   Zone: scalarset(ZONES);
@@ -101,10 +106,19 @@ type
     extent: Extents;
   end;
 
+  -- The pages another zone had in flight at the refusal are complete once
+  -- its dp reaches its until value or the zone is idle. Then until is 0.
   Refusal: record
     valid: boolean;
     zone: Zone;
-    others: PageCount;
+    until: array[Zone] of Pointer;
+  end;
+
+  -- first zone refused for the record of another, and whether that record has cleared since
+  Bystander: record
+    valid: boolean;
+    zone: Zone;
+    cleared: boolean;
   end;
 
 var
@@ -113,6 +127,7 @@ var
   line: array[Way] of Line;
   reserved: PageCount;
   refused: Refusal;
+  bystander: Bystander;
   queue: array[QueueIndex] of QueueEntry;
 
   -- merger, used only without the flush acknowledgement
@@ -153,8 +168,15 @@ end;
 
 function fullMatch(a: Epoch; b: Epoch): boolean;
 begin
+  return a % GENERATIONS = b % GENERATIONS;
+end;
+
+-- Without the full generation the extents carry none, and the back end and
+-- the fill go by the page header alone.
+function pageMatch(a: Epoch; b: Epoch): boolean;
+begin
   if FULL_GENERATION then
-    return a % GENERATIONS = b % GENERATIONS;
+    return fullMatch(a, b);
   end;
   return headerMatch(a, b);
 end;
@@ -244,18 +266,6 @@ begin
   end;
 end;
 
-function othersPages(z: Zone): PageCount;
-var count: 0..RESERVATION_LIMIT * 2;
-begin
-  count := 0;
-  for y: Zone do
-    if y != z then
-      count := count + pages(zone[y].dp, zone[y].wp);
-    end;
-  end;
-  return count;
-end;
-
 function totalPages(): 0..RESERVATION_LIMIT * 2;
 var count: 0..RESERVATION_LIMIT * 2;
 begin
@@ -320,8 +330,20 @@ begin
   return Miss;
 end;
 
--- a lookup below dp: mapped to the current life, or a miss the back end can serve
-function lookupCorrect(z: Zone; g: GroupIndex): boolean;
+-- lookups below dp: mapped to the current life, or a miss the back end can serve
+function mappedCorrect(z: Zone; g: GroupIndex): boolean;
+var p: PageIndex;
+    e: ExtentIndex;
+begin
+  p := g / PAGE_EXTENTS;
+  e := g % PAGE_EXTENTS;
+  return lookup(z, g * EXTENT_BLOCKS) = Mapped ->
+    forall w: Way do
+      holds(w, z, p) & line[w].extent[e].valid -> line[w].extent[e].epoch = zone[z].epoch
+    end;
+end;
+
+function missCorrect(z: Zone; g: GroupIndex): boolean;
 var p: PageIndex;
     e: ExtentIndex;
     now: Epoch;
@@ -329,17 +351,9 @@ begin
   p := g / PAGE_EXTENTS;
   e := g % PAGE_EXTENTS;
   now := zone[z].epoch;
-  switch lookup(z, g * EXTENT_BLOCKS)
-  case Mapped:
-    return forall w: Way do
-      holds(w, z, p) & line[w].extent[e].valid -> line[w].extent[e].epoch = now
-    end;
-  case Miss:
-    return store[z][p].valid & store[z][p].epoch = now
-         & store[z][p].extent[e].valid & store[z][p].extent[e].epoch = now;
-  else
-    return true;
-  end;
+  return lookup(z, g * EXTENT_BLOCKS) = Miss ->
+    store[z][p].valid & store[z][p].epoch = now
+    & store[z][p].extent[e].valid & store[z][p].extent[e].epoch = now;
 end;
 
 procedure clearLine(var l: Line);
@@ -407,7 +421,7 @@ end;
 procedure storePage(m: MapPage);
 begin
   alias s: store[m.zone][m.page] do
-    if s.valid & (fullMatch(s.epoch, m.epoch) | !STORE_REPLACE) then
+    if s.valid & (pageMatch(s.epoch, m.epoch) | !STORE_REPLACE) then
       for e: ExtentIndex do
         if m.extent[e].valid then
           s.extent[e] := m.extent[e];
@@ -421,11 +435,49 @@ begin
   end;
 end;
 
+procedure clearBystander();
+begin
+  bystander.valid := false;
+  bystander.cleared := false;
+  undefine bystander.zone;
+end;
+
 procedure clearRefusal();
 begin
+  if bystander.valid then
+    bystander.cleared := true;
+  end;
   refused.valid := false;
   undefine refused.zone;
-  undefine refused.others;
+  undefine refused.until;
+end;
+
+-- pages of zone y held at the refusal are complete once y is idle or dp has passed them
+procedure settle(y: Zone);
+begin
+  if refused.valid & y != refused.zone then
+    if zone[y].dp = zone[y].wp | zone[y].dp >= refused.until[y] then
+      refused.until[y] := 0;
+    end;
+  end;
+end;
+
+function settled(): boolean;
+begin
+  return forall y: Zone do refused.until[y] = 0 end;
+end;
+
+procedure recordRefusal(z: Zone);
+begin
+  refused.valid := true;
+  refused.zone := z;
+  for y: Zone do
+    if y != z & pages(zone[y].dp, zone[y].wp) > 0 then
+      refused.until[y] := ((zone[y].wp - 1) / PAGE_BLOCKS + 1) * PAGE_BLOCKS;
+    else
+      refused.until[y] := 0;
+    end;
+  end;
 end;
 
 procedure emptyZone(z: Zone);
@@ -458,13 +510,22 @@ begin
       need := pages(word.dp, word.wp + n) - pages(word.dp, word.wp);
       if REFUSED_RECORD & need > 0 & refused.valid & refused.zone != z then
         status := WindowFull;
+        assert !(bystander.valid & bystander.zone = z & bystander.cleared)
+          "zone refused for another zone's record waits for that record only";
+        if CHECK_BYSTANDER & !bystander.valid then
+          bystander.valid := true;
+          bystander.zone := z;
+        end;
       elsif reserved + need > RESERVATION_LIMIT then
         status := WindowFull;
         assert need <= RESERVATION_LIMIT "append needs more pages than an idle set has";
+        assert !(refused.valid & refused.zone = z & settled())
+          "recorded zone admitted within one retry once its set's earlier pages complete";
         if !refused.valid then
-          refused.valid := true;
-          refused.zone := z;
-          refused.others := othersPages(z);
+          if bystander.valid & bystander.zone = z then
+            clearBystander();
+          end;
+          recordRefusal(z);
         end;
       else
         status := Ok;
@@ -480,6 +541,9 @@ begin
       word.wp := word.wp + n;
       word.state := (word.wp = ZONE_CAP ? Full : Open);
       reserved := reserved + need;
+      if bystander.valid & bystander.zone = z then
+        clearBystander();
+      end;
       if refused.valid & refused.zone = z then
         clearRefusal();
       end;
@@ -502,6 +566,7 @@ begin
     clearLine(line[w]);
   end;
   reserved := 0;
+  clearBystander();
   clearRefusal();
   for q: QueueIndex do
     clearEntry(queue[q]);
@@ -538,6 +603,10 @@ ruleset z: Zone do
     if refused.valid & refused.zone = z then
       clearRefusal();
     end;
+    if bystander.valid & bystander.zone = z then
+      clearBystander();
+    end;
+    settle(z);
   end;
 
   rule "finish"
@@ -547,6 +616,9 @@ ruleset z: Zone do
     zone[z].state := Full;
     if refused.valid & refused.zone = z then
       clearRefusal();
+    end;
+    if bystander.valid & bystander.zone = z then
+      clearBystander();
     end;
   end;
 end;
@@ -593,11 +665,10 @@ ruleset z: Zone; b: Block; v: Way do
       end & (word.dp < word.wp -> !programmed[z][word.dp])
         "dp moved over a block that is not persisted, or stopped short";
     end;
+    settle(z);
 
-    -- extent merge
-    if line[v].extent[e].valid then
-      assert line[v].extent[e].epoch = zone[z].epoch "completion disagrees with the cached extent";
-    else
+    -- extent merge; a different base is counted and the cached one kept
+    if !line[v].extent[e].valid then
       line[v].extent[e].valid := true;
       line[v].extent[e].epoch := zone[z].epoch;
       line[v].dirty := true;
@@ -642,7 +713,7 @@ ruleset v: Way do
     if headerMatch(fill.epoch, zone[z].epoch) then
       for e: ExtentIndex do
         take[e] := fill.extent[e];
-        if take[e].valid & (!fullMatch(take[e].epoch, zone[z].epoch)
+        if take[e].valid & (FULL_GENERATION & !fullMatch(take[e].epoch, zone[z].epoch)
                             | holds(v, z, fill.page) & line[v].extent[e].valid) then
           take[e].valid := false;
           undefine take[e].epoch;
@@ -758,6 +829,7 @@ begin
     clearLine(line[w]);
   end;
   reserved := 0;
+  clearBystander();
   clearRefusal();
   for q: QueueIndex do
     clearEntry(queue[q]);
@@ -772,9 +844,14 @@ invariant "window agrees with the blocks in flight"
     zone[z].dp + i < zone[z].wp -> persisted(z, zone[z].dp + i) = programmed[z][zone[z].dp + i]
   end end;
 
-invariant "lookup below dp answers from the current life"
+invariant "lookup answered mapped gives the current life's address"
   forall z: Zone do forall g: GroupIndex do
-    g * EXTENT_BLOCKS < zone[z].dp -> lookupCorrect(z, g)
+    g * EXTENT_BLOCKS < zone[z].dp -> mappedCorrect(z, g)
+  end end;
+
+invariant "lookup answered miss only when the back end holds the extent"
+  forall z: Zone do forall g: GroupIndex do
+    g * EXTENT_BLOCKS < zone[z].dp -> missCorrect(z, g)
   end end;
 
 invariant "reservation count equals pages in flight"
@@ -790,9 +867,6 @@ invariant "cached extents belong to the zone's current life"
     forall w: Way do forall e: ExtentIndex do
       line[w].valid & line[w].extent[e].valid -> line[w].extent[e].epoch = zone[line[w].zone].epoch
     end end;
-
-invariant "recorded zone waits only for pages already in flight"
-  refused.valid -> othersPages(refused.zone) <= refused.others;
 
 liveness "in-flight blocks and flush queue can drain"
   (forall z: Zone do zone[z].dp = zone[z].wp end)
