@@ -74,6 +74,7 @@ SIGNOFF_SCRIPTS += top-power
 POWER_RUNS := $(BUILD)/signoff_power
 TOP_POWER_DIR := $(CHECKS_BUILD)/top_power
 TOP_POWER_FINAL ?= build/zmc_top/6_final
+TOP_POWER_SLICE_VIEWS ?= build/zmc_slice/abstract
 # the slice's sign-off configuration whose power runs the top takes
 POWER_LEVEL ?= zmc_slice
 SLICE_POWER_LOAD ?= $(POWER_RUNS)/$(POWER_LEVEL)_load/report.json
@@ -103,6 +104,7 @@ $(TOP_POWER_DIR)/top_power.json: $(SLICE_POWER_LOAD) FORCE
 	python3 checks/bump_sources.py --bumps $(TOP_BUMPS) --net VDD=$(TOP_SUPPLY_V) --net VSS=0 \
 	  --size $(TOP_BUMP_SIZE) --out $(TOP_POWER_DIR)
 	TOP_POWER_DIR=$(TOP_POWER_DIR) TOP_FINAL=$(TOP_POWER_FINAL) SLICE_POWER_REPORT=$(SLICE_POWER_LOAD) \
+	  SLICE_VIEWS=$(TOP_POWER_SLICE_VIEWS) \
 	  TOP_SUPPLY_V=$(TOP_SUPPLY_V) TOP_IR_LIMIT=$(TOP_IR_LIMIT) \
 	  timeout $(CHECK_TIMEOUT) openroad -no_splash -no_init -threads $(CHECK_THREADS) -exit checks/top_power.tcl \
 	  > $(TOP_POWER_DIR)/top_power.log 2>&1; echo $$? > $(TOP_POWER_DIR)/status.txt

@@ -168,12 +168,11 @@ eco-slvt: $(SLICE_ECO)/6_final.v $(TOP_ECO)/6_final.v
 
 # Power and drop of the ECO top, with the slices' power from the ECO slice's
 ECO_POWER_VARS := CHECKS_BUILD=$(ECO_CHECKS) POWER_RUNS=$(BUILD)/signoff_power_eco POWER_LEVEL=zmc_slice_eco \
-                  TOP_POWER_FINAL=$(TOP_ECO)/6_final
+                  TOP_POWER_FINAL=$(TOP_ECO)/6_final TOP_POWER_SLICE_VIEWS=$(SLICE_ECO)/views
 
 # own sign-off runs. One make run takes both, so the top's session runs once.
 eco-power: $(TOP_ECO)/6_final.v $(TOP_ECO)/6_final.spef $(SLICE_ECO_VIEWS)
-	KIT_LIB_DIR=$(KIT_UPDATE)/lib SLICE_VIEWS=$(SLICE_ECO)/views \
-	  $(MAKE) --no-print-directory -k top-power idle-power $(ECO_POWER_VARS)
+	KIT_LIB_DIR=$(KIT_UPDATE)/lib $(MAKE) --no-print-directory -k top-power idle-power $(ECO_POWER_VARS)
 
 eco-ir-sum: $(addprefix signoff-,$(ECO_LEVELS))
 	python3 checks/ir_sum.py --slice $(BUILD)/signoff/zmc_slice_eco/report.json --top $(BUILD)/signoff/zmc_top_eco/report.json
