@@ -139,8 +139,10 @@ are named by their plusargs, directed cases by their names in
      - ``runs/slice_cts_1.rst`` and ``runs/slice_route_2.rst`` (gating slack
        at SS before the kit update), ``test=backpressure`` (pairs of
        transfers taken back to back after an idle spell), ``test=workload``
-       (traffic after the idle phase). Not yet covered: gating slack after
-       the kit update
+       (traffic after the idle phase), ``runs/eco_1.rst`` (gating slack at
+       SS under the updated kit: the root gate, now an LVT ``ICGx6p67DC``,
+       has 28.2 ps where the SLVT gate had 62.1 ps) and the ECO slice's
+       sign-off ``slack`` check, which passes
    * - R11
      - A back end that merged a new-generation flush into an old stored page
        served a fill mixing both, and 16 resets of an empty zone wrapped the

@@ -18,6 +18,25 @@ zmc_slice,setup_slack_ns,0.033771
 zmc_slice,synth_cells,21435
 zmc_slice,timed_endpoints,20592
 zmc_slice,wire_length_um,208929
+zmc_slice_eco,bench_append_latency_cycles,8
+zmc_slice_eco,bench_idle_end_ns,37318
+zmc_slice_eco,bench_idle_start_ns,35578
+zmc_slice_eco,bench_load_end_ns,5907
+zmc_slice_eco,bench_load_start_ns,2425
+zmc_slice_eco,bench_slice_ops_per_kcycle,500
+zmc_slice_eco,bench_slice_ops_with_fills_per_kcycle,410
+zmc_slice_eco,cell_area_um2,3711.79
+zmc_slice_eco,core_area_um2,14249.4
+zmc_slice_eco,die_area_um2,14772.9
+zmc_slice_eco,excepted_endpoints,0
+zmc_slice_eco,exceptions,2
+zmc_slice_eco,hold_slack_ns,0.007705
+zmc_slice_eco,period_ns,0.87
+zmc_slice_eco,power_mw,59.3436
+zmc_slice_eco,setup_slack_ns,0.030844
+zmc_slice_eco,synth_cells,21435
+zmc_slice_eco,timed_endpoints,20592
+zmc_slice_eco,wire_length_um,208952
 zmc_top,bench_append_latency_cycles,8
 zmc_top,bench_idle_end_ns,37318
 zmc_top,bench_idle_start_ns,35578
@@ -25,15 +44,17 @@ zmc_top,bench_load_end_ns,5907
 zmc_top,bench_load_start_ns,2425
 zmc_top,bench_slice_ops_per_kcycle,500
 zmc_top,bench_slice_ops_with_fills_per_kcycle,410
-zmc_top,cell_area_um2,6226.35
-zmc_top,core_area_um2,180937
-zmc_top,die_area_um2,182892
+zmc_top,cell_area_um2,6328.57
+zmc_top,core_area_um2,177060
+zmc_top,die_area_um2,178993
+zmc_top,die_aspect,2
 zmc_top,excepted_endpoints,8
 zmc_top,exceptions,8
-zmc_top,hold_slack_ns,0.004691
+zmc_top,hold_slack_ns,0.009722
 zmc_top,max_delays_ns,2.61
 zmc_top,period_ns,0.87
-zmc_top,setup_slack_ns,0.035111
-zmc_top,synth_cells,23997
+zmc_top,power_mw,482.667
+zmc_top,setup_slack_ns,0.029848
+zmc_top,synth_cells,23978
 zmc_top,timed_endpoints,42726
-zmc_top,wire_length_um,759522
+zmc_top,wire_length_um,757715
