@@ -29,3 +29,8 @@ signoff_top_2,2026-12-22,ce6940a,zmc_top,sign-off,35.1,0.0,4.7,0,0,,44113
 slice_route_3,2026-12-22,92488c7+,zmc_slice,GDS,29.1,0.0,9.0,0,0,3711.3,25170
 signoff_slice_2,2026-12-22,92488c7+,zmc_slice,sign-off,33.8,0.0,6.9,0,0,3711.3,25170
 top_route_3,2026-12-22,09e0db4+,zmc_top,detailed route,34.9,0.0,10.0,0,0,,
+eco_1_slice,2026-12-22,1dce22a,zmc_slice,ECO to GDS,24.7,0.0,10.0,0,0,,
+eco_1_top,2026-12-22,1dce22a,zmc_top,ECO to GDS,26.6,0.0,13.4,0,0,,
+signoff_clean_1_slice,2026-12-22,1dce22a,zmc_slice,sign-off PASS,33.8,0.0,6.9,0,0,3711.3,25170
+signoff_clean_1_top,2026-12-22,1dce22a,zmc_top,sign-off FAIL (drc),29.8,0.0,9.7,0,60,6328.6,45764
+signoff_clean_1_slice_eco,2026-12-22,1dce22a,zmc_slice,ECO sign-off PASS,30.8,0.0,7.7,0,0,3711.8,25176
