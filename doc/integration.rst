@@ -213,30 +213,78 @@ given with the hand-off.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout, for each level and for
-both releases: the pre-update sign-off, and the ECO under the updated kit, in
-which outline, pins and macros stay where they are.
+``make handoff`` builds every view from a clean checkout into
+``build/handoff``, one folder a release and level: ``pre_update/zmc_slice``,
+``pre_update/zmc_top``, ``eco/zmc_slice`` and ``eco/zmc_top``. The file names
+are the same in each, and each folder has a ``MANIFEST.txt`` with the sums.
+``pre_update`` is the layout signed off under the installed kit. ``eco`` is
+the same layout after the kit-update ECO (ZMC specification, Kit update),
+signed off under the updated kit. Outline, pins, pin order and macros are
+the same in both, and the slice's abstract is identical.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - View
-     - Contents
-   * - GDS
-     - ``zmc_slice`` and ``zmc_top``, the top merged with its slices and
-       macros
-   * - LEF
-     - Abstract of ``zmc_slice`` and of ``zmc_top``
-   * - Liberty
-     - Timing views of ``zmc_slice`` and ``zmc_top`` at the slow, fast and
-       typical corners, one corner a file
-   * - Netlist
-     - Final Verilog netlist of each level
-   * - SPEF
-     - Extracted parasitics of each level at each corner
-   * - SDC
-     - Constraints of each level for the ``func`` and ``shift`` modes
+     - Contents and how it is made
+   * - ``6_final.odb``, ``6_final.def``
+     - Routed database and its DEF, written by the route stage (``pre_update``)
+       or the ECO stage (``eco``)
+   * - ``6_final.gds``
+     - The routed DEF streamed with the kit's cell layouts. The top's GDS
+       holds its slices' GDS of the same release. The kit has no layout for
+       the SRAM macros, which stay empty cells.
+   * - ``zmc_slice.lef``, ``zmc_top.lef``
+     - Abstract of each level. Every layer that the level uses is blocked
+       over its outline.
+   * - ``*_slow.lib``, ``*_fast.lib``, ``*_typical.lib``
+     - Timing views at SS, FF and TT, each written in a session with its
+       corner alone, from the extracted parasitics, with the scan enable
+       left free so that one view serves both modes. The ``eco`` views are
+       timed with the updated kit.
+   * - ``6_final.v``
+     - Final netlist without fill and tap cells
+   * - ``6_final.spef``
+     - Extracted parasitics. The kit has one set of extraction rules, so one
+       file serves every corner. The ``eco`` file is extracted with the
+       updated rules.
+   * - ``*_func.sdc``, ``*_shift.sdc``
+     - Constraints for the ``func`` and ``shift`` modes
 
-The ECO release also carries the count of cells changed, added and removed at
-each level.
+Figures that involve the SRAM macros rest on their typical-only Liberty and
+are estimates.
+
+ECO change counts
+~~~~~~~~~~~~~~~~~
+
+The counts come from the sign-off's frozen check of each ECO layout against
+its pre-update database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Level
+     - Cells added
+     - Removed
+     - Resized
+     - Moved
+     - Nets rerouted
+   * - ``zmc_slice``
+     - 6
+     - 0
+     - 30
+     - 8
+     - 31
+   * - ``zmc_top``
+     - not yet read
+     - not yet read
+     - not yet read
+     - not yet read
+     - not yet read
+
+The resized cells are the banned SLVT flops and clock gates swapped for
+their LVT twins (27 in a slice, 180 in the top) and the cells that hold
+repair resized. The added cells are hold buffers. The counts are those of
+the clean sign-off run (runs/signoff_clean_1.rst) on commit 1dce22a.

@@ -13,112 +13,124 @@ spine with the distributor, the mergers and the AXI4-Lite register block.
 
 ## Status
 
-The slice is signed off: `signoff run signoff/zmc_slice.toml` gives
-SIGNOFF PASS on the resized slice of commit 09e0db4 (RTL frozen at f3c785c,
-runs/signoff_zmc_slice.txt). The top is not signed off. Its last whole run,
-on the layout of commit ce6940a and the slices' earlier, larger outline, gave
-SIGNOFF OPEN with 27 checks passed and only `power` and `ir` open. Those two
-stop in the sign-off command itself (a tool fault, see Open items). Since
-then the slice was resized to its utilization target and the top rebuilt
-around it (commit 0d9424c): it routes clean and its stand-in drop check
-gives 1.66% against its 2.0% share, but its whole sign-off has not been run
-on that layout.
+Figures below come from one clean build of commit 1dce22a in a fresh clone
+with an empty build folder: `make signoff` rebuilt both levels to GDS, took
+them through the kit-update ECO and signed them off. To finish within the
+session, parts of that run went side by side as separate make calls in the
+same folder (runs/signoff_clean_1.rst says which).
 
-The kit update after sign-off and its ECO have not been started. The RTL is
-frozen (runs/rtl_freeze.rst); open items are listed in `signoff/pending`
-and under "Open items" below.
+| level | pre-update sign-off | ECO sign-off, updated kit |
+|---|---|---|
+| `zmc_slice` | SIGNOFF PASS | SIGNOFF PASS |
+| `zmc_top` | SIGNOFF FAIL: `drc` (M4.S.2, inside the slices) | not finished at landing: `drc` fails with the same M4.S.2 markers, every other check reported so far passes (`routing` was still running) |
+
+The block is not signed off. Every check that ended passes except the
+top's DRC, before and after the ECO: 60 markers of the M4 end-to-end spacing rule lie
+inside each slice, where the router put an M4-M5 via 37 nm from a wire that
+ends on a pin of the second 256x128 data macro. The slice's own sign-off
+samples 36 of its 154 DRC windows and missed them, so the slice's SIGNOFF
+PASS stands on the command's verdict while its layout carries the same
+fault. The fix is a new slice route with the router's vias kept off the
+macro's pin strip, followed by a new top route and both sign-offs again.
+The item stands in `signoff/pending` for both top configurations.
+
+`.ci/run` in a fresh clone of 8b1b00e with an empty HOME passed all 20
+steps of `make ci`. The RTL is frozen (runs/rtl_freeze.rst). What is open is listed under "Open
+items" below, and `signoff/pending` holds only the two rows of the top's DRC.
 
 ## Targets and results
 
-Sign-off figures are those of the whole runs named in the table; the
-project's own checks are in `checks/` and `flow/checks/`. Runs are recorded
-in `runs/` (`runs/runs.csv`, one record a run).
+Setup and hold are the sign-off's `slack` figures (every mode, SS and FF,
+5% OCV, uncertainty 26 and 8 ps). The own checks are in `checks/`,
+`flow/checks/` and `eco/`; runs are recorded in `runs/` (`runs/runs.csv`,
+one record a run).
 
-| target | limit | measured | source |
+| target | limit | pre-update | ECO, updated kit |
 |---|---|---|---|
-| setup slack, SS with 5% OCV and 26 ps uncertainty | >= 0 at 870 ps | slice +33.8 ps, top +35.1 ps | sign-off `slack`: slice on 09e0db4, top on ce6940a |
-| hold slack, FF, 8 ps uncertainty | >= 0 | slice +6.9 ps, top +4.7 ps | sign-off `slack`: slice on 09e0db4, top on ce6940a |
-| top timing in the flow, extracted | >= 0 | setup +34.9 ps, hold +10.0 ps | top route on 0d9424c (runs/top_route_3.rst) |
-| flat timing across the hierarchy, both modes | >= 0 | func setup +26.0 ps, hold +6.9 ps | `make flat-timing` on 0d9424c (runs/top_route_3.rst) |
-| operations accepted per slice per 1000 cycles | >= 500 | 500 | bench workload, sign-off figure |
-| uncontended append latency | <= 9 cycles | 8 | bench workload, sign-off figure |
-| SLVT share of cells | <= 35% | slice 5.3%, top 8.8% | `make slvt` on 0d9424c |
-| idle standard-cell power of the block | <= 15% of full load | 4.1% (3.40 of 83.75 mW) | `make idle-power` on ce6940a, runs/top_power_2.rst |
-| static IR drop, slice + top | <= 3% (1.0% + 2.0%) | slice 0.87%, top 1.66%, 2.53% together | sign-off `ir` (slice, 09e0db4), `make top-power` on 0d9424c (top, runs/top_route_3.rst) |
-| slice utilisation (cells and taps over free core) | 62% | 61.5% | slice floorplan check on the routed slice of 09e0db4 |
-| channels between slices | <= 12 um | 10.008 um | top floorplan check on 0d9424c |
-| die | 2:1 | 598.32 x 299.16 um (178,993 um2) | top floorplan check on 0d9424c |
-| line and branch coverage | >= 90% | 100% and 100% at both levels | sign-off `coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | slice 30 and 17, top 29 and 19 | sign-off `mutants` |
-| placed instances | about 320,000 | 25,170 a slice (sign-off `placement`, 09e0db4); 58,645 non-fill instances in the top's own layout, taps included (0d9424c) | |
+| setup slack, slice | >= 0 at 870 ps | +33.8 ps | +30.8 ps |
+| hold slack, slice | >= 0 | +6.9 ps | +7.7 ps |
+| setup slack, top | >= 0 at 870 ps | +29.8 ps | passes (figure at the end of the run) |
+| hold slack, top | >= 0 | +9.7 ps | passes (figure at the end of the run) |
+| flat timing across the hierarchy, func | >= 0 | setup +26.0 ps, hold +6.9 ps | setup +18.5 ps, hold +8.2 ps |
+| flat timing across the hierarchy, shift | >= 0 | setup +638.0 ps, hold +12.0 ps | setup +627.6 ps, hold +14.5 ps |
+| operations accepted per slice per 1000 cycles | >= 500 | 500 | 500 |
+| uncontended append latency | <= 9 cycles | 8 | 8 |
+| SLVT share of cells | <= 35% | slice 5.3%, top 8.8% | slice 5.2%, top 8.3% |
+| idle standard-cell power of the block | <= 15% of full load | 4.13% | 4.07% |
+| static IR drop, slice + top | <= 3% (1.0% + 2.0%) | 2.553% (slice 0.872%, top 1.681%) | top passes its 2.0% share; the sum is taken at the end of the run |
+| banned cells of the kit update | none | 207 (27 a slice, 180 top) | 0 |
+| slice die area | <= 14,780 um2 | 14,773 um2 (135.432 x 109.08 um) | same |
+| top die area and aspect | <= 179,000 um2, 1.99 to 2.01 | 178,993 um2, 2.0 (598.32 x 299.16 um) | same |
+| slice utilization (cells and taps over free core) | 62% | 61.5% | 61.5% |
+| channels between slices | <= 12 um | 10.008 um | same |
+| line and branch coverage | >= 90% | 100% and 100% | 100% and 100% |
+| scan shift through every chain | all | 8 slice and 17 top chains | 8 and 17 |
+| placed instances (cells and taps, no fill) | about 320,000 (estimate) | 26,603 a slice, 58,645 top, 271,469 in all | 26,609, 58,833, 271,705 |
 
-At the first synthesis the slice had 19,917 cells and the top 26,830
-(runs/synthesis.rst, runs synth_slice_1 and synth_top_1). `WINDOW_BLOCKS` is
-256, its largest value: the slice stays well below the planned 36,000
-instances, and 128 would take it further away. Placed at 870 ps with scan
-flops and clock gates in, the slice reached WNS +36.1 ps and TNS 0
-(slice_place_4 on dcd7703) and the top WNS +75.2 ps and TNS 0 (top_place_3
-on dcd7703), against the trial target of -44 ps.
+The placed instances fall short of the planned 320,000 because the estimate
+assumed wider datapaths than the RTL has; `WINDOW_BLOCKS` is at its largest
+value, and the design is neither padded nor cut.
+
+The ECO changed, by the sign-off's frozen check against the pre-update
+databases:
+
+| level | cells added | removed | resized | moved | nets rerouted |
+|---|---|---|---|---|---|
+| `zmc_slice` | 6 | 0 | 30 | 8 | 31 |
+| `zmc_top` | not yet read | not yet read | not yet read | not yet read | not yet read |
+
+The run records are runs/signoff_clean_1.rst (the clean run),
+runs/eco_1.rst (the ECO) and runs/top_route_3.rst (the top's layout).
 
 ## Open items
 
-- The top's whole sign-off has not been run on the smaller die of
-  0d9424c. On that layout the flow's routing is clean, and the stand-in
-  checks above were run; the sign-off's own figures for the top are from
-  ce6940a.
-- The sign-off command's `power` and `ir` checks cannot run on the top
-  (tool fault): the command looks for the three SRAM types of the top's
-  `power.macro_mw` among the top's own macros, while they sit inside the
-  hardened slices, and stops with "fakeram_256x128 must be a macro of the
-  layout". The top limits give these figures as the requirements do. Tried
-  again with signoff 1.6d on the layout of ce6940a: the same stop. The rows
-  stand in `signoff/pending` with reasons starting `tool:`; `make top-power`
-  stands in for both.
-- The top's spine alone idles at about 27% of its full-load cell power
-  (2.31 of 8.60 mW, `make top-power`). The target is the block's, which
-  the slices' gated idle brings to 4.1%; the top's own share is printed for
-  the record only.
-- The placed design has about 260,000 instances against the planned 320,000.
-  `WINDOW_BLOCKS` is already at its largest value, and the design is neither
-  padded nor cut.
-- The kit update (banned fractional-drive cells and SLVT sequentials, higher
-  wire capacitance) and its ECO are not started. Synthesis and repair already
-  bar the fractional drives; the slice holds SLVT scan flops and clock gates
-  that the update bans.
-- The sign-off figures that involve a macro rest on its typical-only Liberty
-  and are estimates.
-
-On 0d9424c's layout the equivalence proofs, the scan shift through every
-chain at both levels and `make top-power` (exit 0) also passed, and `make ci`
-in a fresh clone with an empty HOME passed all 19 steps.
+- DRC rule M4.S.2 inside every slice, seen only in the top's runs (see
+  Status and runs/signoff_clean_1.rst). Not yet attempted.
+- Release 1.0 is not made: it needs every configuration to pass, and
+  `signoff run --release` has not been run.
+- The clean run was made by several make calls in one fresh clone and build
+  folder, and two configuration fixes came in while it ran; the record says
+  which.
+- A zone refused because another zone of its set holds the refused-zone
+  record is never recorded itself, and the protocol model's
+  `protocol_bystander` run shows that it can be refused again without bound
+  (design review, row S3). The RTL is frozen, so the fix is not made; the
+  run stays in `make model` as an open finding.
+- The sign-off figures that involve a macro rest on its typical-only
+  Liberty and are estimates.
+- The sign-off's `lock` check is not applicable in a fresh clone, which has
+  no reference copy beside it; in the working checkout `signoff lock`
+  passes.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing its
 packages. It lints the RTL, runs the reference model's unit tests and
-regenerates the directed cases, runs the four-state reset simulation, runs
-the sign-off command's lock, design, bench, coverage and mutant checks on
-both levels, synthesizes both levels, takes both through the full flow to
-detailed routing with their floorplan and route checks (which fail on an
-unrouted net, a router violation or negative slack that `signoff/pending`
-does not list), proves the last netlists equal to the RTL, runs the early
-sign-off on the placed databases, shifts every scan chain and counts the
-SLVT share.
+regenerates the directed cases, runs the four-state reset simulation and the
+RTL bench with its issue-phase assertion, runs the sign-off command's lock,
+design, bench, coverage and mutant checks on both levels, synthesizes both
+levels, takes both through the full flow to detailed routing with their
+floorplan and route checks (which fail on an unrouted net, a router
+violation or negative slack that `signoff/pending` does not list), proves
+the last netlists equal to the RTL, runs the early sign-off on the placed
+databases, shifts every scan chain and counts the SLVT share.
 
 | target | what it does |
 |---|---|
 | `make bench` | every bench run in Verilator, with the FIGURE lines |
-| `make model` | the two Murphi models (outside CI, about 8 minutes) |
+| `make model` | the two Murphi models (outside CI, about 17 minutes) |
 | `make synth-slice synth-top` | synthesis of each level |
 | `make slice-route top-route` | each level to its routed database |
 | `make slice-gds top-gds` | the merged GDS of each level |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels |
-| `make signoff` | the whole sign-off of both levels and the project's own checks |
+| `make eco` | the kit-update ECO of both levels, with views and GDS |
+| `make handoff` | database, DEF, GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels, before and after the ECO |
+| `make signoff` | the whole sign-off of both levels before and after the ECO, and the project's own checks on both sets of layouts |
 | `make figures` | the layout pictures in `doc/figures` |
 
 `build/` is a link to a folder outside the checkout. Every stage is redone
 when the content of its inputs changes, so a fresh checkout rebuilds what it
-needs and a kept build folder is reused.
+needs and a kept build folder is reused. The updated kit's views are derived
+at build time under `build/kit_update` and never committed.
 
 ## Tools
 
@@ -131,8 +143,8 @@ and KLayout merges the GDS. Rumur checks the Murphi models.
 
 ## Documents
 
-`doc/specification.rst` is the specification with its floorplan and clocking,
-`doc/interface.rst` what is seen at the ports and registers,
-`doc/integration.rst` the integration notes, `doc/design_review.rst` the
-review table, `doc/verification.rst` the test plan and
-`doc/model_checking.rst` the protocol and pipeline models.
+`doc/specification.rst` is the specification with its floorplan, clocking
+and the kit update, `doc/interface.rst` what is seen at the ports and
+registers, `doc/integration.rst` the integration notes and hand-off views,
+`doc/design_review.rst` the review table, `doc/verification.rst` the test
+plan and `doc/model_checking.rst` the protocol and pipeline models.
