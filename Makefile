@@ -53,8 +53,10 @@ FLOW_CI_STEPS ?=
 CI_EXTRA_STEPS ?=
 SIGNOFF_CORES ?= $(TOOL_THREADS)
 SIGNOFF_CI_CORES ?= 6
-# --record renews runs/signoff.csv (make signoff SIGNOFF_RECORD=--record)
+# --record renews runs/signoff.csv (make signoff SIGNOFF_RECORD=--record);
+# --release applies the release bars (make signoff SIGNOFF_RELEASE=--release)
 SIGNOFF_RECORD ?=
+SIGNOFF_RELEASE ?=
 
 .PHONY: all lint synth-slice synth-top equiv-slice equiv-top signoff-ci early ci signoff FORCE
 all: lint synth-slice synth-top
@@ -151,13 +153,14 @@ ci:
 # Full sign-off of every level, block first, before and after the kit-update
 # ECO. The flow's fragment gives each level's final views as FINAL_<level>,
 # and own checks as SIGNOFF_SCRIPTS; the ECO's fragment adds its levels and
-# checks.
-signoff: $(addprefix signoff-,$(LEVELS)) $(SIGNOFF_SCRIPTS) $(addprefix signoff-,$(ECO_LEVELS)) $(ECO_SCRIPTS)
+# checks. The level runs come first, so that with make -j 2 the pre-update
+# and the ECO run of one level go side by side.
+signoff: $(addprefix signoff-,$(LEVELS) $(ECO_LEVELS)) $(SIGNOFF_SCRIPTS) $(ECO_SCRIPTS)
 
 signoff-zmc_top: signoff-zmc_slice
 
 signoff-%: $$(FINAL_$$*) FORCE
-	signoff run signoff/$*.toml --out $(BUILD)/signoff/$* -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
+	signoff run signoff/$*.toml --out $(BUILD)/signoff/$* -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
 
 FORCE:
 

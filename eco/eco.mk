@@ -125,7 +125,6 @@ eco: slice-eco-gds slice-eco-views top-eco-gds
 # Sign-off of the ECO layouts under the updated kit
 FINAL_zmc_slice_eco := $(SLICE_ECO)/6_final.def $(SLICE_ECO)/6_final.gds $(KIT_UPDATE)/banned_cells.txt
 FINAL_zmc_top_eco   := $(TOP_ECO)/6_final.def $(TOP_ECO)/6_final.gds $(SLICE_ECO_VIEWS)
-signoff-zmc_slice_eco: signoff-zmc_top
 signoff-zmc_top_eco: signoff-zmc_slice_eco
 
 # The project's own checks on the ECO layouts

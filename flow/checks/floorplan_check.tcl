@@ -107,6 +107,42 @@ foreach macro $macros {
     }
     verdict macro.pin_gap $clear "$name pin edge faces 3 um of core"
 
+    # Supply vias beside the pin edge. A via's M4 enclosure reaches at most
+    # 52 nm from its centre, and a signal wire ends on the pin's inner edge,
+    # so a via centre under 92 nm from the pin stubs breaks the 40 nm
+    # end-to-end spacing of M4 on a shared track (M4.S.2). The item wants
+    # 100 nm.
+    set pin_x0 1e9
+    set pin_x1 -1e9
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+        lassign [microns [$iterm getBBox]] px0 py0 px1 py1
+        set pin_x0 [expr {min($pin_x0, $px0)}]
+        set pin_x1 [expr {max($pin_x1, $px1)}]
+    }
+    set nearest 1e9
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {![$sbox isVia]} continue
+                set via [$sbox getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$sbox getBlockVia]
+                }
+                if {[[$via getBottomLayer] getName] ne "M4"} continue
+                lassign [microns $sbox] vx0 vy0 vx1 vy1
+                set vx [expr {($vx0 + $vx1) / 2.0}]
+                set vy [expr {($vy0 + $vy1) / 2.0}]
+                if {$vy < $y0 || $vy > $y1} continue
+                set gap [expr {$vx < $pin_x0 ? $pin_x0 - $vx : ($vx > $pin_x1 ? $vx - $pin_x1 : 0.0)}]
+                set nearest [expr {min($nearest, $gap)}]
+            }
+        }
+    }
+    verdict macro.pin_vias [expr {$nearest >= 0.100}] \
+        [format "%s nearest M4 supply via %.3f um from the pin stubs (at least 0.100)" $name $nearest]
+
     lappend keepouts [list [expr {$x0 - $macro_halo + 1e-3}] [expr {$y0 - $macro_halo + 1e-3}] \
                            [expr {$x1 + $macro_halo - 1e-3}] [expr {$y1 + $macro_halo - 1e-3}] $name]
 }

@@ -24,6 +24,8 @@ set core_margin 1.08
 # pair keeps for its pins, which face the back of the inner one.
 set macro_halo 2.0
 set pin_access_gap 4.0
+# Supply vias onto a macro's bars keep this far (um, centre) from its pin edge.
+set macro_pin_via_keepout 0.15
 
 # Ports on the north edge, centred, on the vertical layer above the macros'
 # pin layer. The 652 ports two M5 tracks apart take 62.6 um.

@@ -40,5 +40,57 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
+# Vias beside a macro's pin edge. A macro's signal pins are M4 stubs on one
+# edge, and its supply bars on M4 start 24 nm inside them. Where an M5 strap
+# crosses the macro just inside that edge, its via onto a supply bar stands
+# 37 nm from the end of a signal wire that the router brings onto a pin on
+# the same track, against the 40 nm end-to-end spacing of M4 (M4.S.2). The
+# router takes the bar for part of the macro and does not flag it. Vias whose
+# centre lies within $macro_pin_via_keepout um of the pin edge are taken out;
+# every other strap crossing the macro keeps its vias.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set keepout [expr {round($macro_pin_via_keepout * $dbu)}]
+set strips {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set xs {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+        set box [$iterm getBBox]
+        lappend xs [$box xMin] [$box xMax]
+    }
+    if {$xs eq {}} continue
+    set xs [lsort -integer $xs]
+    set macro_box [$inst getBBox]
+    lappend strips [list [expr {[lindex $xs 0] - $keepout}] [$macro_box yMin] \
+                         [expr {[lindex $xs end] + $keepout}] [$macro_box yMax]]
+}
+set removed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} continue
+            set via [$sbox getTechVia]
+            if {$via eq "NULL"} {
+                set via [$sbox getBlockVia]
+            }
+            if {[[$via getBottomLayer] getName] ne "M4"} continue
+            set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+            set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+            foreach strip $strips {
+                lassign $strip x0 y0 x1 y1
+                if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                    odb::dbSBox_destroy $sbox
+                    incr removed
+                    break
+                }
+            }
+        }
+    }
+}
+puts "pdn: $removed supply vias taken out beside macro pin edges"
+
 run_hook pdn
 save_stage 3_pdn
