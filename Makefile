@@ -53,10 +53,8 @@ FLOW_CI_STEPS ?=
 CI_EXTRA_STEPS ?=
 SIGNOFF_CORES ?= $(TOOL_THREADS)
 SIGNOFF_CI_CORES ?= 6
-# --record renews runs/signoff.csv (make signoff SIGNOFF_RECORD=--record);
-# --release applies the release bars (make signoff SIGNOFF_RELEASE=--release)
+# --record renews runs/signoff.csv (make signoff SIGNOFF_RECORD=--record)
 SIGNOFF_RECORD ?=
-SIGNOFF_RELEASE ?=
 
 .PHONY: all lint synth-slice synth-top equiv-slice equiv-top signoff-ci early ci signoff FORCE
 all: lint synth-slice synth-top
@@ -160,7 +158,19 @@ signoff: $(addprefix signoff-,$(LEVELS) $(ECO_LEVELS)) $(SIGNOFF_SCRIPTS) $(ECO_
 signoff-zmc_top: signoff-zmc_slice
 
 signoff-%: $$(FINAL_$$*) FORCE
-	signoff run signoff/$*.toml --out $(BUILD)/signoff/$* -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
+	signoff run signoff/$*.toml --out $(BUILD)/signoff/$* -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
+
+# Release: every level again under the release bars, which leave nothing
+# open and compare the main figures with runs/signoff.csv, so the record is
+# written by an earlier run (make signoff SIGNOFF_RECORD=--record).
+.PHONY: release
+release: $(addprefix release-,$(LEVELS) $(ECO_LEVELS))
+
+release-zmc_top: release-zmc_slice
+release-zmc_top_eco: release-zmc_slice_eco
+
+release-%: $$(FINAL_$$*) FORCE
+	signoff run signoff/$*.toml --release --out $(BUILD)/signoff_release/$* -j $(SIGNOFF_CORES)
 
 FORCE:
 

@@ -92,7 +92,7 @@ TOP_BUMP_SIZE := 1.6
 top-power: $(TOP_POWER_DIR)/top_power.json
 	@exit $$(cat $(TOP_POWER_DIR)/status.txt)
 
-$(TOP_POWER_DIR)/top_power.json: $(SLICE_POWER_LOAD) FORCE
+$(TOP_POWER_DIR)/top_power.json: $(SLICE_POWER_LOAD) $(TOP_POWER_FINAL).v $(TOP_POWER_FINAL).def FORCE
 	@mkdir -p $(TOP_POWER_DIR) && rm -f $@ $(TOP_POWER_DIR)/status.txt
 	timeout $(CHECK_TIMEOUT) $(call simulate_bench_vcd,+test=workload +period_ns=$(BENCH_PERIOD_NS),$(TOP_POWER_DIR)/workload.vcd,$(TOP_POWER_DIR)/workload.log) \
 	  || { tail -n 20 $(TOP_POWER_DIR)/workload.log; echo "FAIL workload run, see $(TOP_POWER_DIR)/workload.log"; exit 1; }
@@ -125,8 +125,11 @@ idle-power: $(foreach phase,load idle,$(POWER_RUNS)/$(POWER_LEVEL)_$(phase)/repo
 	python3 checks/idle_power.py --level block --block --check $(TOP_POWER_DIR)/top_power.json \
 	  --load $(POWER_RUNS)/$(POWER_LEVEL)_load --idle $(POWER_RUNS)/$(POWER_LEVEL)_idle
 
-$(POWER_RUNS)/%/report.json: FORCE
-	phase=$(lastword $(subst _, ,$*)); level=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*); \
+# A power run reads its level's final layout, so it waits for that layout
+# (under make -j it would otherwise start on an empty build folder).
+power_level = $(patsubst %_$(lastword $(subst _, ,$(1))),%,$(1))
+$(POWER_RUNS)/%/report.json: $$(FINAL_$$(call power_level,$$*)) FORCE
+	phase=$(lastword $(subst _, ,$*)); level=$(call power_level,$*); \
 	signoff run signoff/$$level.toml --only power -D phase=$$phase --out $(@D) -j $(SIGNOFF_CORES)
 
 # IR drop of a slice and the top together, from the whole sign-off runs

@@ -71,6 +71,12 @@ macro's pin strip (a blockage over it on the via layers), then route the
 slice and the top again. That was not done in this session, and the item
 stands in ``signoff/pending`` for both top configurations.
 
+Correction, after this run: the via is not the router's. It belongs to the
+slice's power grid: an M5 strap crosses the macro 84 nm inside its pin edge
+and drops a via onto the macro's M4 supply bar, 37 nm from the end of each
+signal wire that meets a pin on the same track. The fix went into the grid
+step instead (runs/signoff_clean_2.rst).
+
 Figures
 -------
 
