@@ -137,6 +137,11 @@ if vias == 0:
 output = pya.Layout()
 output.dbu = layout.dbu
 output.create_cell(top).copy_tree(design)
-output.write(gds_file)
+# No timestamps, so that the same database always gives the same file: the
+# sign-off holds a block's GDS to the one its own run passed, by content.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+output.write(gds_file, save_options)
 slices = sum(1 for instance in design.each_inst() if instance.cell.name == slice)
 print(f"gds: {gds_file}, {len(list(design.each_child_cell()))} cell masters, {slices} of {slice} from {slice_gds}, {vias} via shapes")
