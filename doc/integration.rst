@@ -278,13 +278,16 @@ its pre-update database.
      - 8
      - 31
    * - ``zmc_top``
-     - not yet read
-     - not yet read
-     - not yet read
-     - not yet read
-     - not yet read
+     - 188
+     - 0
+     - 207
+     - 0
+     - 430
 
 The resized cells are the banned SLVT flops and clock gates swapped for
 their LVT twins (27 in a slice, 180 in the top) and the cells that hold
-repair resized. The added cells are hold buffers. The counts are those of
-the clean sign-off run (runs/signoff_clean_1.rst) on commit 1dce22a.
+repair resized. The added cells are hold buffers; in the top, the router's
+hold repair pads the narrow-hold ends of the spine. Nothing was moved in
+the top: its new buffers went into free sites. The counts are those of the
+clean sign-off run (runs/signoff_clean_2.rst) on commit 20f7640, in which
+all four configurations gave SIGNOFF PASS.

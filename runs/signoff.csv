@@ -58,3 +58,24 @@ zmc_top,setup_slack_ns,0.029848
 zmc_top,synth_cells,23978
 zmc_top,timed_endpoints,42726
 zmc_top,wire_length_um,757715
+zmc_top_eco,bench_append_latency_cycles,8
+zmc_top_eco,bench_idle_end_ns,37318
+zmc_top_eco,bench_idle_start_ns,35578
+zmc_top_eco,bench_load_end_ns,5907
+zmc_top_eco,bench_load_start_ns,2425
+zmc_top_eco,bench_slice_ops_per_kcycle,500
+zmc_top_eco,bench_slice_ops_with_fills_per_kcycle,410
+zmc_top_eco,cell_area_um2,6343
+zmc_top_eco,core_area_um2,177060
+zmc_top_eco,die_area_um2,178993
+zmc_top_eco,die_aspect,2
+zmc_top_eco,excepted_endpoints,8
+zmc_top_eco,exceptions,8
+zmc_top_eco,hold_slack_ns,0.01328
+zmc_top_eco,max_delays_ns,2.61
+zmc_top_eco,period_ns,0.87
+zmc_top_eco,power_mw,483.42
+zmc_top_eco,setup_slack_ns,0.024248
+zmc_top_eco,synth_cells,23978
+zmc_top_eco,timed_endpoints,42726
+zmc_top_eco,wire_length_um,757891

@@ -38,7 +38,7 @@ configuration             verdict              failed
 ``zmc_slice``             SIGNOFF PASS         none (27 passed)
 ``zmc_top``               SIGNOFF FAIL         ``drc`` (27 passed)
 ``zmc_slice_eco``         SIGNOFF PASS         none (28 passed)
-``zmc_top_eco``           not finished at landing: `drc` fails with the same M4.S.2 markers, every other check reported so far passes (`routing` was still running)
+``zmc_top_eco``           did not end          ``drc`` (the same M4.S.2 markers); the session ended during ``routing``, after 25 other checks had passed
 ========================  ===================  ==============================
 
 Excerpts: ``runs/signoff_zmc_slice.txt``, ``runs/signoff_zmc_top.txt``,

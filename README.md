@@ -13,30 +13,38 @@ spine with the distributor, the mergers and the AXI4-Lite register block.
 
 ## Status
 
-Figures below come from one clean build of commit 1dce22a in a fresh clone
-with an empty build folder: `make signoff` rebuilt both levels to GDS, took
-them through the kit-update ECO and signed them off. To finish within the
-session, parts of that run went side by side as separate make calls in the
-same folder (runs/signoff_clean_1.rst says which).
+Figures below come from one clean `make -j 3 -k signoff` of commit 20f7640
+in a fresh clone with an empty build folder (runs/signoff_clean_2.rst): it
+rebuilt both levels to GDS, took them through the kit-update ECO, signed off
+all four configurations and ran every script of the project. No other make
+ran in that clone or build folder and nothing was changed while it ran; a
+release run of the slice read the same build beside it. The picture is of
+the routed top of 1dce22a, whose layout this run rebuilt unchanged (the
+slice's fix touched only its power grid).
 
 | level | pre-update sign-off | ECO sign-off, updated kit |
 |---|---|---|
 | `zmc_slice` | SIGNOFF PASS | SIGNOFF PASS |
-| `zmc_top` | SIGNOFF FAIL: `drc` (M4.S.2, inside the slices) | not finished at landing: `drc` fails with the same M4.S.2 markers, every other check reported so far passes (`routing` was still running) |
+| `zmc_top` | SIGNOFF PASS | SIGNOFF PASS |
 
-The block is not signed off. Every check that ended passes except the
-top's DRC, before and after the ECO: 60 markers of the M4 end-to-end spacing rule lie
-inside each slice, where the router put an M4-M5 via 37 nm from a wire that
-ends on a pin of the second 256x128 data macro. The slice's own sign-off
-samples 36 of its 154 DRC windows and missed them, so the slice's SIGNOFF
-PASS stands on the command's verdict while its layout carries the same
-fault. The fix is a new slice route with the router's vias kept off the
-macro's pin strip, followed by a new top route and both sign-offs again.
-The item stands in `signoff/pending` for both top configurations.
+All four configurations give SIGNOFF PASS in that run, and every script of
+the project passes on the same layouts: flat timing in both modes, floorplan
+and route checks, SLVT share, idle power, drop sum, four-state and
+gate-level reset runs, scan shift through all 25 chains, the kit-update
+check and the banned-cell count. The block is signed off at both levels,
+before and after the kit update.
 
-`.ci/run` in a fresh clone of 8b1b00e with an empty HOME passed all 20
-steps of `make ci`. The RTL is frozen (runs/rtl_freeze.rst). What is open is listed under "Open
-items" below, and `signoff/pending` holds only the two rows of the top's DRC.
+The DRC fault of the first clean run (M4.S.2 inside every slice) is
+closed: it came from the slice's power grid, whose via onto a macro's
+supply bar stood 37 nm from signal wires ending on the macro's pins. The
+grid step now keeps supply vias 0.15 um from a macro's pin stubs, and the
+floorplan check holds every macro to it.
+
+`.ci/run` in a fresh clone of 2d04cdd with an empty HOME passed all 20
+steps of `make ci` (1420 s); the commits after it touch only the sign-off
+order, the power runs' prerequisites, the GDS writer and documents. The RTL
+is frozen (runs/rtl_freeze.rst). What is open is listed under "Open items"
+below; `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -49,15 +57,15 @@ one record a run).
 |---|---|---|---|
 | setup slack, slice | >= 0 at 870 ps | +33.8 ps | +30.8 ps |
 | hold slack, slice | >= 0 | +6.9 ps | +7.7 ps |
-| setup slack, top | >= 0 at 870 ps | +29.8 ps | passes (figure at the end of the run) |
-| hold slack, top | >= 0 | +9.7 ps | passes (figure at the end of the run) |
+| setup slack, top | >= 0 at 870 ps | +29.8 ps | +24.2 ps |
+| hold slack, top | >= 0 | +9.7 ps | +13.3 ps |
 | flat timing across the hierarchy, func | >= 0 | setup +26.0 ps, hold +6.9 ps | setup +18.5 ps, hold +8.2 ps |
 | flat timing across the hierarchy, shift | >= 0 | setup +638.0 ps, hold +12.0 ps | setup +627.6 ps, hold +14.5 ps |
 | operations accepted per slice per 1000 cycles | >= 500 | 500 | 500 |
 | uncontended append latency | <= 9 cycles | 8 | 8 |
 | SLVT share of cells | <= 35% | slice 5.3%, top 8.8% | slice 5.2%, top 8.3% |
 | idle standard-cell power of the block | <= 15% of full load | 4.13% | 4.07% |
-| static IR drop, slice + top | <= 3% (1.0% + 2.0%) | 2.553% (slice 0.872%, top 1.681%) | top passes its 2.0% share; the sum is taken at the end of the run |
+| static IR drop, slice + top | <= 3% (1.0% + 2.0%) | 2.553% (slice 0.872%, top 1.681%) | 2.555% (slice 0.872%, top 1.683%) |
 | banned cells of the kit update | none | 207 (27 a slice, 180 top) | 0 |
 | slice die area | <= 14,780 um2 | 14,773 um2 (135.432 x 109.08 um) | same |
 | top die area and aspect | <= 179,000 um2, 1.99 to 2.01 | 178,993 um2, 2.0 (598.32 x 299.16 um) | same |
@@ -65,7 +73,7 @@ one record a run).
 | channels between slices | <= 12 um | 10.008 um | same |
 | line and branch coverage | >= 90% | 100% and 100% | 100% and 100% |
 | scan shift through every chain | all | 8 slice and 17 top chains | 8 and 17 |
-| placed instances (cells and taps, no fill) | about 320,000 (estimate) | 26,603 a slice, 58,645 top, 271,469 in all | 26,609, 58,833, 271,705 |
+| placed instances (cells and taps, no fill) | about 320,000 (estimate) | 26,603 a slice, 58,645 top, 271,469 in all | 26,609 a slice, 58,833 top, 271,705 in all |
 
 The placed instances fall short of the planned 320,000 because the estimate
 assumed wider datapaths than the RTL has; `WINDOW_BLOCKS` is at its largest
@@ -77,20 +85,17 @@ databases:
 | level | cells added | removed | resized | moved | nets rerouted |
 |---|---|---|---|---|---|
 | `zmc_slice` | 6 | 0 | 30 | 8 | 31 |
-| `zmc_top` | not yet read | not yet read | not yet read | not yet read | not yet read |
+| `zmc_top` | 188 | 0 | 207 | 0 | 430 |
 
-The run records are runs/signoff_clean_1.rst (the clean run),
+The run records are runs/signoff_clean_2.rst (the clean run; runs/signoff_clean_1.rst was the first, with the DRC fault),
 runs/eco_1.rst (the ECO) and runs/top_route_3.rst (the top's layout).
 
 ## Open items
 
-- DRC rule M4.S.2 inside every slice, seen only in the top's runs (see
-  Status and runs/signoff_clean_1.rst). Not yet attempted.
-- Release 1.0 is not made: it needs every configuration to pass, and
-  `signoff run --release` has not been run.
-- The clean run was made by several make calls in one fresh clone and build
-  folder, and two configuration fixes came in while it ran; the record says
-  which.
+- Release 1.0 is not made yet. The release runs (`signoff run --release`
+  on each configuration, which compares the main figures with
+  `runs/signoff.csv` as this clean run wrote it) started after the clean
+  run on the same build and had not ended at this commit.
 - A zone refused because another zone of its set holds the refused-zone
   record is never recorded itself, and the protocol model's
   `protocol_bystander` run shows that it can be refused again without bound
@@ -98,9 +103,13 @@ runs/eco_1.rst (the ECO) and runs/top_route_3.rst (the top's layout).
   run stays in `make model` as an open finding.
 - The sign-off figures that involve a macro rest on its typical-only
   Liberty and are estimates.
-- The sign-off's `lock` check is not applicable in a fresh clone, which has
-  no reference copy beside it; in the working checkout `signoff lock`
-  passes.
+- DRC is sampled: the top's run checks 360 of its 1800 windows of 10 um and
+  each slice's 36 of 154. The M4.S.2 fault slipped through the slice's own
+  sample once; the floorplan check now covers that configuration at every
+  macro, but other rules are judged on the samples alone.
+- The top alone idles at about 26% of its own full-load cell power (the
+  specification's 15% target is the block's, top and slices together, which
+  passes); printed for the record by `make idle-power`.
 
 ## Building and testing
 
@@ -124,7 +133,8 @@ databases, shifts every scan chain and counts the SLVT share.
 | `make slice-gds top-gds` | the merged GDS of each level |
 | `make eco` | the kit-update ECO of both levels, with views and GDS |
 | `make handoff` | database, DEF, GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels, before and after the ECO |
-| `make signoff` | the whole sign-off of both levels before and after the ECO, and the project's own checks on both sets of layouts |
+| `make signoff` | the whole sign-off of both levels before and after the ECO, and the project's own checks on both sets of layouts (`make -j 3` runs the pre-update and ECO runs of a level side by side) |
+| `make release` | every configuration again under the release bars, after a `make signoff SIGNOFF_RECORD=--record` |
 | `make figures` | the layout pictures in `doc/figures` |
 
 `build/` is a link to a folder outside the checkout. Every stage is redone
