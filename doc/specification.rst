@@ -714,6 +714,12 @@ the present core the routed slice fills 61.5% (3,753 um2 of cells and taps
 over 6,101 um2 of rows, run slice_route_3). The zone-state register files
 keep their place against the M5 strap pitch of 2.7 um that the first core
 gave them: 1.1 um away from it, the router left 630 violations at their pins.
+An M5 strap that crosses a macro just inside its pin edge would drop its
+via onto the macro's M4 supply bar 37 nm from the end of a signal wire
+meeting a pin on the same track, under M4's 40 nm end-to-end spacing; the
+grid step takes out supply vias within 0.15 um of a macro's pin stubs (109
+vias, one strap over the second data macro), and the macro keeps its other
+straps.
 The slice is kept about 26 um wider than tall so that four slices, three
 channels, two rows and the spine make a 2:1 die.
 

@@ -453,9 +453,12 @@ missing input or tool, a crash or a time-out, fails.
        Settings, signal layers M1 to M6, the ten macros (nine at 128 blocks)
        fixed inside the core with their pin edges facing at least 3 um of
        core, their sides of the slice, cells kept out of halos and
-       pin-access gaps, port edge and position, tap spacing, scan flops and
-       chains
-     - Utilization 50% to 62%, cells within 30 um of a tap, ports within
+       pin-access gaps, supply vias beside each macro's pin stubs, port
+       edge and position, tap spacing, scan flops and chains
+     - Utilization 50% to 62%, no M4 supply via centre within 0.1 um of a
+       macro's pin stubs (it fails at u_data_ram1, 0.060 um, on the routed
+       slice built before the grid step took such vias out), cells within
+       30 um of a tap, ports within
        5 um of the middle of the edge, 8 chains equal within one flop,
        every scan flop on a chain
    * - ``top-check``
