@@ -78,6 +78,17 @@ data macro that lost one strap's vias.
 ECO change counts from the frozen check: slice 6 cells added, 0 removed,
 30 resized, 8 moved, 31 nets rerouted; top 188 added, 0 removed, 207 resized, 0 moved, 430 nets rerouted.
 
+Surviving mutants
+-----------------
+
+The ``mutants`` check passes at every level (slice 100% and 85% control,
+top 96.7% and 95%). Its survivors are the five that
+runs/coverage_mutants_1.rst explains as changing no output of the top:
+slice 96, 104 and 106, and top 103 and 6. The last is numbered 7 in that
+record; it is the same mutation (rtl/zmc_zone_state.v line 210, bit 1 of
+the open state stuck at 1, so an open zone is written as state 3). The ECO
+runs draw the same mutants and leave the same survivors.
+
 The project's scripts
 ---------------------
 
