@@ -42,7 +42,10 @@ floorplan check holds every macro to it.
 
 `.ci/run` in a fresh clone of 2d04cdd with an empty HOME passed all 20
 steps of `make ci` (1420 s); the commits after it touch only the sign-off
-order, the power runs' prerequisites, the GDS writer and documents. The RTL
+order, the power runs' prerequisites, the release target, the GDS writer
+and documents, none of which a CI step uses. A second local run on 8dc96a9
+was stopped during `signoff-ci` to keep memory for the release runs, so
+the landing's own CI is the check of the last commit. The RTL
 is frozen (runs/rtl_freeze.rst). What is open is listed under "Open items"
 below; `signoff/pending` is empty.
 
@@ -92,10 +95,13 @@ runs/eco_1.rst (the ECO) and runs/top_route_3.rst (the top's layout).
 
 ## Open items
 
-- Release 1.0 is not made yet. The release runs (`signoff run --release`
-  on each configuration, which compares the main figures with
-  `runs/signoff.csv` as this clean run wrote it) started after the clean
-  run on the same build and had not ended at this commit.
+- Release 1.0 is not complete at this commit. The release runs
+  (`signoff run --release` on each configuration, comparing the main
+  figures with `runs/signoff.csv` as the clean run wrote it) started after
+  the clean run on its build: `zmc_slice` gave SIGNOFF PASS (29 passed, the
+  record check among them); `zmc_slice_eco`, `zmc_top` and `zmc_top_eco`
+  were still running, with no check failed so far (runs/release_1.rst).
+  Until all four pass, 1.0 is not released.
 - A zone refused because another zone of its set holds the refused-zone
   record is never recorded itself, and the protocol model's
   `protocol_bystander` run shows that it can be refused again without bound
