@@ -22,14 +22,21 @@ side with 6 cores each.
 configuration             verdict                     checks          wall time
 ========================  ==========================  ==============  ==================
 ``zmc_slice``             SIGNOFF PASS                29 passed       04:47 to 05:41
-``zmc_slice_eco``         running at this commit
-``zmc_top``               running at this commit
-``zmc_top_eco``           running at this commit
+``zmc_slice_eco``         SIGNOFF PASS                30 passed       05:41 to 06:36
+``zmc_top``               SIGNOFF PASS                30 passed       04:47 to 06:44
+``zmc_top_eco``           SIGNOFF PASS                31 passed       05:05 to 07:06
 ========================  ==========================  ==============  ==================
 
 Against the clean run, the release adds the ``record`` check (the main
-figures within 2% of ``runs/signoff.csv``), which passed wherever it ran.
-At this commit the three runs still going had failed no check (``zmc_top``
-19 checks passed, ``zmc_top_eco`` 17). They ran about half as fast as the
-clean run's top runs, with three sign-off runs and a CI run sharing the
-machine.
+figures within 2% of ``runs/signoff.csv``). In every report the ``record`` check found each recorded figure measured
+and within 2%, and nothing was open. The verdict lines::
+
+    SIGNOFF PASS zmc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS zmc_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS zmc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS zmc_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Release 1.0 rests on these four runs and on clean run 2; it is recorded in
+the commit that adds these lines. The runs took longer than the clean run's
+(up to two hours for a top) with three sign-off runs and, for a while, a CI
+run sharing the machine.

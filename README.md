@@ -34,6 +34,14 @@ gate-level reset runs, scan shift through all 25 chains, the kit-update
 check and the banned-cell count. The block is signed off at both levels,
 before and after the kit update.
 
+**Release 1.0.** `signoff run --release` then passed on all four
+configurations, on the clean run's build with `runs/signoff.csv` as that
+run wrote it: SIGNOFF PASS zmc_slice (29 passed), zmc_slice_eco (30),
+zmc_top (30) and zmc_top_eco (31), nothing open, every recorded figure
+within 2% (runs/release_1.rst). Release 1.0 is the commit that records
+these runs; it rests on clean run 2 of 20f7640, and no file that the runs
+read differs from 20f7640 except `runs/signoff.csv`.
+
 The DRC fault of the first clean run (M4.S.2 inside every slice) is
 closed: it came from the slice's power grid, whose via onto a macro's
 supply bar stood 37 nm from signal wires ending on the macro's pins. The
@@ -95,13 +103,6 @@ runs/eco_1.rst (the ECO) and runs/top_route_3.rst (the top's layout).
 
 ## Open items
 
-- Release 1.0 is not complete at this commit. The release runs
-  (`signoff run --release` on each configuration, comparing the main
-  figures with `runs/signoff.csv` as the clean run wrote it) started after
-  the clean run on its build: `zmc_slice` gave SIGNOFF PASS (29 passed, the
-  record check among them); `zmc_slice_eco`, `zmc_top` and `zmc_top_eco`
-  were still running, with no check failed so far (runs/release_1.rst).
-  Until all four pass, 1.0 is not released.
 - A zone refused because another zone of its set holds the refused-zone
   record is never recorded itself, and the protocol model's
   `protocol_bystander` run shows that it can be refused again without bound
