@@ -36,9 +36,11 @@ kit-update-check: $(KIT_UPDATE)/banned_cells.txt
 	  > $(KIT_UPDATE)/unmodified.log 2>&1
 	grep 'KIT UPDATE CHECK FAIL' $(KIT_UPDATE)/unmodified.log
 
-# The frozen flow scripts, copied and patched to read the derived kit
+# The frozen flow scripts, copied and patched to read the derived kit. One
+# recipe makes all three files, so they are a grouped target: as three plain
+# targets, make -j ran two copies at once and the second patch failed.
 ECO_PATCHED := $(ECO_FLOW)/common.tcl $(ECO_FLOW)/slice/config.tcl $(ECO_FLOW)/top/config.tcl
-$(ECO_PATCHED): flow/common.tcl flow/slice/config.tcl flow/top/config.tcl eco/kit_update.patch
+$(ECO_PATCHED) &: flow/common.tcl flow/slice/config.tcl flow/top/config.tcl eco/kit_update.patch
 	rm -rf $(ECO_FLOW) && mkdir -p $(ECO_COPY) && cp -r flow $(ECO_COPY)/
 	cd $(ECO_COPY) && patch -p1 --quiet < $(CURDIR)/eco/kit_update.patch
 
