@@ -120,8 +120,8 @@ SIGNOFF_SCRIPTS += idle-power ir-sum
 # Each level's share is printed for the record; the specification's target is
 # the block's, the top and its eight slices together.
 idle-power: $(foreach phase,load idle,$(POWER_RUNS)/$(POWER_LEVEL)_$(phase)/report.json) $(TOP_POWER_DIR)/top_power.json
-	-python3 checks/idle_power.py --level zmc_slice --load $(POWER_RUNS)/$(POWER_LEVEL)_load --idle $(POWER_RUNS)/$(POWER_LEVEL)_idle
-	-python3 checks/idle_power.py --level zmc_top --check $(TOP_POWER_DIR)/top_power.json
+	python3 checks/idle_power.py --figures --level zmc_slice --load $(POWER_RUNS)/$(POWER_LEVEL)_load --idle $(POWER_RUNS)/$(POWER_LEVEL)_idle
+	python3 checks/idle_power.py --figures --level zmc_top --check $(TOP_POWER_DIR)/top_power.json
 	python3 checks/idle_power.py --level block --block --check $(TOP_POWER_DIR)/top_power.json \
 	  --load $(POWER_RUNS)/$(POWER_LEVEL)_load --idle $(POWER_RUNS)/$(POWER_LEVEL)_idle
 

@@ -10,6 +10,9 @@ checks/top_power.tcl instead.
 
 usage: idle_power.py --level NAME --load DIR --idle DIR [--limit 15] [--macro PATTERN ...]
        idle_power.py --level NAME --check RESULTS.json [--limit 15]
+
+With --figures, the shares are printed for the record and not judged: the
+target is the block's, and a level's own share is no verdict.
 """
 import argparse
 import csv
@@ -64,6 +67,8 @@ def main():
     parser.add_argument("--block", action="store_true",
                         help="judge the whole block: the top (--check) and --copies slices (--load, --idle)")
     parser.add_argument("--copies", type=int, default=8)
+    parser.add_argument("--figures", action="store_true",
+                        help="print the figures only, with no verdict against the limit")
     args = parser.parse_args()
 
     # The specification's figure is the block's: every copy of the slice runs
@@ -103,6 +108,8 @@ def main():
     print("FIGURE load_cell_power_mw_%s %.4f (%s)" % (args.level, load * 1e3, load_ns))
     print("FIGURE idle_cell_power_mw_%s %.4f (%s)" % (args.level, idle * 1e3, idle_ns))
     print("FIGURE idle_power_pct_%s %.2f" % (args.level, share))
+    if args.figures:
+        return 0
     if share > args.limit:
         print("FAIL idle power of %s is %.2f%% of full load, above %.1f%%" % (args.level, share, args.limit))
         return 1
