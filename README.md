@@ -42,6 +42,10 @@ within 2% (runs/release_1.rst). Release 1.0 is the commit that records
 these runs; it rests on clean run 2 of 20f7640, and no file that the runs
 read differs from 20f7640 except `runs/signoff.csv`.
 
+Release 1.0's clean build needs the fix of the ECO's flow copy under
+`make -j` (a grouped target since 3556b60): without it two copies of the
+patch step collided and the ECO was left out (runs/release_1_0_clean_build.rst).
+
 The DRC fault of the first clean run (M4.S.2 inside every slice) is
 closed: it came from the slice's power grid, whose via onto a macro's
 supply bar stood 37 nm from signal wires ending on the macro's pins. The
