@@ -38,6 +38,8 @@ include tools/tools.mk
 -include flow/flow.mk
 -include checks/checks.mk
 -include eco/eco.mk
+-include eco/release_1_1.mk
+-include eco/eco2.mk
 
 # Defaults that the flow's fragment may override
 SYNTH_SDC_zmc_slice ?= constraints/zmc_slice_func.sdc
@@ -94,23 +96,23 @@ $(BUILD)/%/synth/sources.f: FORCE
 	$(call update_list,$(call design_files,$(DESIGN_$*)))
 
 $(BUILD)/%/synth/liberty.f: FORCE
-	$(call update_list,printf '%s\n' $(KIT_SLOW_LIBS) $(MACRO_LIBS) $(BLOCK_LIBS_$*))
+	$(call update_list,printf '%s\n' $(or $(SLOW_LIBS_$*),$(KIT_SLOW_LIBS)) $(MACRO_LIBS) $(BLOCK_LIBS_$*))
 
 $(BUILD)/%/synth/inputs.sha256: $(BUILD)/%/synth/sources.f $(BUILD)/%/synth/liberty.f FORCE
-	$(call update_stamp,$$(cat $(@D)/sources.f $(@D)/liberty.f) $(SYNTH_SDC_$*) tools/synth.tcl tools/tools.mk,$* $(BOXES_$*) $(TOOL_VERSIONS))
+	$(call update_stamp,$$(cat $(@D)/sources.f $(@D)/liberty.f) $(SYNTH_SDC_$*) tools/synth.tcl tools/tools.mk,$(or $(TOP_NAME_$*),$*) $(BOXES_$*) $(TOOL_VERSIONS))
 
 $(BUILD)/%/synth/synth.v: $(BUILD)/%/synth/inputs.sha256
-	$(call synthesize,$*,$(@D),$(@D)/sources.f,$(@D)/liberty.f,$(SYNTH_SDC_$*),$(BOXES_$*))
+	$(call synthesize,$(or $(TOP_NAME_$*),$*),$(@D),$(@D)/sources.f,$(@D)/liberty.f,$(SYNTH_SDC_$*),$(BOXES_$*))
 
 # Equivalence of the last netlist of the flow with the RTL
 equiv-slice: $(BUILD)/zmc_slice/equiv/status.txt
 equiv-top: $(BUILD)/zmc_top/equiv/status.txt
 
 $(BUILD)/%/equiv.sha256: $$(LAST_NETLIST_$$*) $(BUILD)/%/synth/synth.v FORCE
-	$(call update_stamp,$(LAST_NETLIST_$*) $$(cat $(BUILD)/$*/synth/sources.f $(BUILD)/$*/synth/liberty.f) $(BUILD)/$*/synth/synth.v tools/tools.mk,$* $(CLOCKS_$*) $(BOXES_$*) scan=$(EQUIV_SCAN_$*) $(TOOL_VERSIONS))
+	$(call update_stamp,$(LAST_NETLIST_$*) $$(cat $(BUILD)/$*/synth/sources.f $(BUILD)/$*/synth/liberty.f) $(BUILD)/$*/synth/synth.v tools/tools.mk,$(or $(TOP_NAME_$*),$*) $(CLOCKS_$*) $(BOXES_$*) scan=$(EQUIV_SCAN_$*) $(TOOL_VERSIONS))
 
 $(BUILD)/%/equiv/status.txt: $(BUILD)/%/equiv.sha256
-	$(call prove_equal,$*,$(@D),$(BUILD)/$*/synth/sources.f,$(BUILD)/$*/synth/liberty.f,$(LAST_NETLIST_$*),$(BUILD)/$*/synth/stages,$(CLOCKS_$*),$(BOXES_$*),$(EQUIV_SCAN_$*))
+	$(call prove_equal,$(or $(TOP_NAME_$*),$*),$(@D),$(BUILD)/$*/synth/sources.f,$(BUILD)/$*/synth/liberty.f,$(LAST_NETLIST_$*),$(BUILD)/$*/synth/stages,$(CLOCKS_$*),$(BOXES_$*),$(EQUIV_SCAN_$*))
 
 # Sign-off checks that need only the sources
 # Both levels side by side: mutants take most of the time.
@@ -149,13 +151,15 @@ ci:
 	[ $$failed -eq 0 ]
 
 # Full sign-off of every level, block first, before and after the kit-update
-# ECO. The flow's fragment gives each level's final views as FINAL_<level>,
-# and own checks as SIGNOFF_SCRIPTS; the ECO's fragment adds its levels and
-# checks. The level runs come first, so that with make -j 2 the pre-update
-# and the ECO run of one level go side by side.
-signoff: $(addprefix signoff-,$(LEVELS) $(ECO_LEVELS)) $(SIGNOFF_SCRIPTS) $(ECO_SCRIPTS)
+# ECO, and release 1.1. The flow's fragment gives each level's final views as
+# FINAL_<level>, and own checks as SIGNOFF_SCRIPTS; the ECO fragments add
+# their levels and checks. The level runs come first, so that with make -j 3
+# the three runs of one level go side by side. At most two top runs share the
+# machine, since three together need more memory than it has.
+signoff: $(addprefix signoff-,$(LEVELS) $(ECO_LEVELS) $(ECO2_LEVELS)) $(SIGNOFF_SCRIPTS) $(ECO_SCRIPTS) $(ECO2_SCRIPTS)
 
 signoff-zmc_top: signoff-zmc_slice
+signoff-zmc_top_eco2: | signoff-zmc_top
 
 signoff-%: $$(FINAL_$$*) FORCE
 	signoff run signoff/$*.toml --out $(BUILD)/signoff/$* -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
@@ -164,7 +168,7 @@ signoff-%: $$(FINAL_$$*) FORCE
 # open and compare the main figures with runs/signoff.csv, so the record is
 # written by an earlier run (make signoff SIGNOFF_RECORD=--record).
 .PHONY: release
-release: $(addprefix release-,$(LEVELS) $(ECO_LEVELS))
+release: $(addprefix release-,$(LEVELS) $(ECO_LEVELS) $(ECO2_LEVELS))
 
 release-zmc_top: release-zmc_slice
 release-zmc_top_eco: release-zmc_slice_eco
