@@ -401,12 +401,12 @@ order, and the first check that applies gives the status.
      - write
      - write offset ``!= wp``
      - 3
-     - none
+     - the zone's record or waiting flag is released (below)
    * - 7
      - append, write
      - ``wp + n > ZONE_CAP``
      - 1
-     - none
+     - the zone's record or waiting flag is released (below)
    * - 8
      - append, write
      - ``wp + n - dp > WINDOW_BLOCKS``
@@ -416,7 +416,7 @@ order, and the first check that applies gives the status.
      - append, write
      - page reservation refused (below)
      - 6
-     - may record the zone
+     - records the zone or sets its waiting flag
    * - 10
      - append, write
      - otherwise
@@ -446,13 +446,76 @@ zones. An append or write needs a new page when ``pages(dp, wp + n)`` is
 greater than ``pages(dp, wp)``, and its reservation is refused in either of
 these cases:
 
-* another zone of the set is recorded,
-* the set's sum would rise above 4.
+* another zone of the set is recorded, and then the refused zone's waiting
+  flag is set,
+* the set's sum would rise above 4, and then the refused zone is recorded if
+  no zone of the set is.
 
-In the second case, if no zone of the set is recorded, the refused zone is
-recorded. The record is cleared when the recorded zone has an append or write
-admitted, or an ok reset or finish. An append or write that needs no new page
-is never refused at step 9.
+An append or write that needs no new page is never refused at step 9 and
+changes neither the record nor the flags, also when its zone is the recorded
+one. The record passes on when the recorded zone has an append or write
+admitted that needs a new page, an ok reset or finish, or a command answered
+with status 1 or 3, which can never be admitted. It goes to the first
+zone with its waiting flag set in the order of places in the set after the
+recorded zone's (``r + 1``, ``r + 2``, ``r + 3``, modulo 4, where a zone's
+place in its set is ``Z[10:9]``), and that flag is cleared. With no flag set
+the record is cleared. An ok reset, a finish, or a status 1 or 3 of a zone
+clears its own waiting flag.
+
+Every zone refused at step 9 is therefore recorded within three hand-overs of
+its set's record, which is at most three admissions of new pages for other
+zones of its set. Once recorded, it is not refused at step 9 after the pages
+that the other zones of its set had in flight at its recording have
+completed. Steps 1 to 8 still apply to it. The sweep clears every record and
+flag.
+
+The table gives an example in one set, four pages in flight, zones at places
+0 to 3 (A, B, C, D, for example zones 0, 512, 1024 and 1536), each command
+needing one new page unless noted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - status
+     - record after
+     - waiting after
+   * - append A
+     - 6
+     - A
+     - none
+   * - append D
+     - 6
+     - A
+     - D
+   * - append B
+     - 6
+     - A
+     - B, D
+   * - append A needing no new page
+     - 0
+     - A
+     - B, D
+   * - append A, a page has completed
+     - 0
+     - B
+     - D
+   * - append C
+     - 6
+     - B
+     - C, D
+   * - append B, a page has completed
+     - 0
+     - C
+     - D
+   * - finish C
+     - 0
+     - D
+     - none
+
+Release 1.0 cleared the record on any admitted append or write of the
+recorded zone and kept no waiting flags. A zone refused for another zone's
+record could then be refused without bound (erratum of release 1.0).
 
 Every status 0 adds one to ``CMD_OK`` and every status 6 to ``CMD_RETRY``.
 
@@ -874,7 +937,8 @@ Host front end:
 
 * A command answered with status 6 is retried later, or its zone is reset or
   finished. A zone recorded in its set blocks new pages for the set's other
-  zones until then.
+  zones until it is admitted with a new page, reset or finished, or has a
+  command answered with status 1 or 3.
 * Responses of different slices come back in any order. Tags tell them apart.
 * Software keeps ``ZONE_CAP <= 2^ZONE_SHIFT`` and ``ZONE_SHIFT <= 29``.
 

@@ -243,12 +243,61 @@ resets and completions that move ``dp`` all keep it exact.
 
 Without more, three zones of a set could keep taking page reservations as
 they free up while the fourth is refused every time it retries. Each set
-therefore records one refused zone. An append that passes every other check
-but is refused for the count records its zone, if no other zone is recorded.
-While a zone is recorded, the other zones of the set are refused any append
-that needs a new page. The record clears when that zone is admitted, reset or
-finished. The counts and records are flops read at issue and written in S3,
-with the same S1 bypass as the line flags.
+therefore records one refused zone and keeps a waiting flag for each of its
+four zones. An append or write that passes every other check but is refused
+for the count records its zone, if no other zone is recorded. While a zone is
+recorded, the other zones of the set are refused any append or write that
+needs a new page, and each zone so refused sets its waiting flag. An append or
+write of the recorded zone that needs no new page is admitted and leaves the
+record as it is.
+
+The record passes on when the recorded zone is admitted with a new page, has
+an ok reset or a finish, or has a command answered with status 1 or 3 (over
+capacity, or a write off ``wp``). A command so answered can never be admitted,
+and its zone may send nothing more that would move the record. The record
+goes to the first waiting zone after the recorded one in the order of the
+zones' places in the set (place ``r + 1``, ``r + 2``, ``r + 3``, modulo 4),
+whose flag is cleared, and it is cleared only when no flag is set. The same
+three events of a waiting zone clear its flag. A waiting flag is therefore set
+only while a record stands.
+
+This bounds every refused zone's wait. A zone refused at a page reservation is
+recorded at once or waits, and a waiting zone is recorded after at most three
+hand-overs, one for each other zone of its set. So at most three page-taking
+admissions of other zones of its set come between its first refusal and its
+recording. Once recorded, it is not refused for the reservation after the
+pages that the set's other zones had in flight at its recording have
+completed, since none of them gets a new page meanwhile. The earlier checks
+(window and capacity) still apply to it. The bound rests on the host's
+obligation to retry a refused command or to reset or finish its zone
+(interface specification, "Obligations of the neighbors").
+
+For example, take zones A, B, C and D at places 0 to 3 of one set, with four
+pages in flight. A is refused for the count and recorded. B and D are then
+refused for A's record and set their flags. A's retry is admitted once a page
+is free, and the record passes to B (place 1, the first waiting place after
+A's). B's admission passes it to D. If A is refused again meanwhile, it waits
+behind D, since the order starts after B.
+
+The counts, records and waiting flags are flops read at issue. S1 decides the
+admission and which of record, wait, release or leave applies to the command,
+and S2 works out the new record and flags, which are written in S3. Every
+zone operation (command, completion, lookup or fill) carries its set's count,
+record and flags through S2 and S3 and writes them back, changed or not, so
+the S1 bypass takes them from whichever zone operation of the same set is in
+S3. Flush-engine operations write none of them and are never a bypass source.
+
+Release 1.0 erratum
+^^^^^^^^^^^^^^^^^^^
+
+Release 1.0 kept only the record. It cleared the record on any admission of
+the recorded zone, also one that needed no new page, and did not remember a
+zone that was refused for another zone's record. Such a zone could then be
+refused without bound: when the recorded zone cleared its record with an
+append that took no page and took the record again with its next page, the
+other zone was refused again each time. The protocol model's run
+``protocol_bystander_1_0`` shows the trace, and the testbench phase
+``bystander`` fails on the release 1.0 RTL.
 
 Flush queue and credits
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -395,13 +444,13 @@ Stages
      -
      -
      -
-     - zone word, pin, dirty and LRU flags, reservation count and record
-       written back
+     - zone word, pin, dirty and LRU flags, reservation count, record and
+       waiting flags written back
 
 The one bypass is in S1. The operation issued two cycles earlier is in S3
 then, and S1 takes from its S3 registers the zone word when both name the
-same slot, and the set's flags, reservation count and refused-zone record
-when both name the same set. With issue fixed to even cycles, every other
+same slot, and the set's flags, reservation count, refused-zone record and
+waiting flags when both name the same set. With issue fixed to even cycles, every other
 read of a memory comes at least one edge after the last write to it, and the
 single-port macros see reads and writes on edges of opposite parity. Issue at
 an odd spacing would let two operations three cycles apart read and write
@@ -1006,6 +1055,18 @@ each slice and in the spine, and the reset synchronizers. Leakage is the same
 in both states, so low-leakage cells wherever timing allows matter as much as
 the gating. The ratio is measured on the final netlist from the workload run's
 full-load and idle phases.
+
+The 15% target is the block's, the top and its eight slices together. The top
+alone idles at about a quarter of its own full-load power, because its largest
+consumer at idle is the core clock trunk, which we don't gate. The trunk and
+its delay buffers carry ``clk_core`` to every slice's clock pin, and each
+slice's boundary flops (ready, occupancy, phase, reset synchronizer,
+``cfg_update`` and ``flush_ack``) take every edge, so that a slice accepts a
+command in the cycle it arrives and opens its root gate from there. Gating the
+trunk would need a wake-up handshake in front of every slice, which costs a
+cycle of append latency. In clean sign-off run 2 the clock network was
+1.83 mW of the top's 2.31 mW at idle, against 8.60 mW at full load, while each
+slice idled at 1.6% of its own full load.
 
 
 Scan

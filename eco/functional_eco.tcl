@@ -374,7 +374,7 @@ foreach inst $locked {
 # Nets of every added, moved or resized cell lose their wires and are routed
 # again
 set rip_bin [expr {2 * [$block getDbUnitsPerMicron]}]
-set eco_setup_margin 15
+set eco_setup_margin 5
 
 proc route_changed {reference near} {
     set changed_cells 0
@@ -456,8 +456,9 @@ report_state "patched and routed"
 
 # Timing repair on the extracted wires, by sizing and buffering; the frozen
 # cells keep their places. Repair sees the nets it changes without wires, so
-# it aims 15 ps above zero, and each round is judged on the wires that
-# routing gives it; a round that falls short is followed by another.
+# it aims 5 ps above zero, and each round is judged on the wires that
+# routing gives it; a round that falls short is followed by another. A
+# 15 ps aim resized over 2,000 cells of the frozen slice in one round.
 proc worst_slack_of {scene side} {
     with_output_to_variable text {report_checks -scenes $scene -path_delay $side -format end -digits 1}
     set slacks [lmap {match slack} [regexp -all -inline {(-?[0-9.]+) \((?:MET|VIOLATED)\)} $text] {set slack}]
@@ -467,7 +468,7 @@ proc worst_slack_of {scene side} {
     tcl::mathfunc::min {*}$slacks
 }
 
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
     set round_cells [cell_state]
     global_route -start_incremental
     repair_timing -setup -setup_margin $eco_setup_margin {*}[hook_options repair_timing]
