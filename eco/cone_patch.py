@@ -283,7 +283,8 @@ def main():
     cells = read_liberty(args.liberty)
     old = Netlist(args.old, cells)
     new = Netlist(args.new, cells)
-    layout_instances, layout_ports, _ = read_netlist(args.layout)
+    layout = Netlist(args.layout, cells)
+    layout_instances = layout.instances
 
     generator = random.Random(args.seed)
     patterns = {}
@@ -291,6 +292,8 @@ def main():
     # Half the words are uniform, the others lean to ones or to zeros, so
     # that wide conditions (a command of one kind on one set) come true
     def inputs(name):
+        if name == "port/scan_en":
+            return (0,) * WORDS
         if name not in patterns:
             words = []
             for word in range(WORDS):
@@ -305,6 +308,7 @@ def main():
 
     old_sim = Simulator(old, inputs)
     new_sim = Simulator(new, inputs)
+    layout_sim = Simulator(layout, inputs)
     old_sinks = old.sinks()
     new_sinks = new.sinks()
 
@@ -335,12 +339,14 @@ def main():
 
     # Nets of the new cones that a gate of the layout already gives. Only
     # signatures with enough ones and zeros are matched, so that a rare
-    # condition is never taken for another one.
+    # condition is never taken for another one. The layout is simulated
+    # itself: some of its gates keep a synthesis name but no longer compute
+    # what that netlist's gate did, after the flow's repair.
     signatures = {}
     complements = {}
-    for net, (instance, pin) in old.driver.items():
-        if instance and not old.boundary(instance) and instance in layout_instances:
-            value = old_sim.value(net)
+    for net, (instance, pin) in layout.driver.items():
+        if instance and not layout.boundary(instance):
+            value = layout_sim.value(net)
             ones = sum(bin(word).count("1") for word in value)
             if MIN_SPLIT <= ones <= 64 * WORDS - MIN_SPLIT:
                 signatures.setdefault(value, (instance, pin))
@@ -349,9 +355,9 @@ def main():
     # layout too when both netlists built them from the same gates.
     old_shapes = {}
     old_shape_memo = {}
-    for net, (instance, pin) in old.driver.items():
-        if instance and not old.boundary(instance) and instance in layout_instances:
-            old_shapes.setdefault(shape(old, net, old_shape_memo), (instance, pin))
+    for net, (instance, pin) in layout.driver.items():
+        if instance and not layout.boundary(instance):
+            old_shapes.setdefault(shape(layout, net, old_shape_memo), (instance, pin))
     new_shape_memo = {}
     reused = {}
     inverted = {}

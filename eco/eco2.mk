@@ -40,15 +40,18 @@ $(SLICE_ECO2)/patch.tcl: eco/cone_patch.py $(SLICE_ECO2)/synth/synth.v $(SLICE_B
 # Slice ECO on the routed database
 slice-eco2: $(SLICE_ECO2)/6_final.odb
 
+# The chains of release 1.0's slice, named here and not by SLICE_CHAIN_REPORT,
+# which the scan check of this release points at the new chains
+SLICE_ECO2_START_CHAINS := $(SLICE_BUILD)/reports/scan_chains.txt
 SLICE_ECO2_INPUTS := $(SLICE_ECO)/inputs.sha256 $(SLICE_ECO2)/patch.tcl eco/functional_eco.tcl $(ECO_PATCHED) \
-                     $(SLICE_CHAIN_REPORT) $(FLOW_TOOL_HOOKS)
+                     $(SLICE_ECO2_START_CHAINS) $(FLOW_TOOL_HOOKS)
 $(SLICE_ECO2)/inputs.sha256: $(SLICE_ECO2_INPUTS) FORCE
 	$(call update_stamp,$(SLICE_ECO2_INPUTS),$(TOOL_VERSIONS))
 
 $(SLICE_ECO2)/6_final.odb: TOOL_THREADS = $(ECO_THREADS)
 $(SLICE_ECO2)/6_final.odb: $(SLICE_ECO2)/inputs.sha256 | $(SLICE_ECO)/6_final.odb
 	ECO_FLOW=$(ECO_FLOW) ECO_DIR=$(SLICE_ECO2) KIT_UPDATE=$(KIT_UPDATE) FLOW_TOOL_HOOKS=$(FLOW_TOOL_HOOKS) \
-	  ECO_START=$(SLICE_ECO)/6_final.odb ECO_EDITS=$(SLICE_ECO2)/patch.tcl ECO_START_CHAINS=$(SLICE_CHAIN_REPORT) \
+	  ECO_START=$(SLICE_ECO)/6_final.odb ECO_EDITS=$(SLICE_ECO2)/patch.tcl ECO_START_CHAINS=$(SLICE_ECO2_START_CHAINS) \
 	  $(call route_stage,eco/functional_eco.tcl,$(SLICE_ECO2)/eco.log) > /dev/null || { tail -n 30 $(SLICE_ECO2)/eco.log; exit 1; }
 	grep '^eco:' $(SLICE_ECO2)/eco.log
 	cat $(SLICE_ECO2)/reports/route_summary.txt
@@ -154,7 +157,7 @@ eco2-ir-sum: $(addprefix signoff-,$(ECO2_LEVELS))
 eco2-floorplan: TOOL_THREADS = $(ECO_THREADS)
 eco2-floorplan: $(SLICE_ECO2)/6_final.odb $(TOP_ECO2)/6_final.odb
 	@mkdir -p $(ECO2_CHECKS)
-	CHECK_DB=$(SLICE_ECO2)/6_final.odb \
+	CHECK_DB=$(SLICE_ECO2)/6_final.odb CHECK_ECO_OUTLINE=1 \
 	  $(call route_stage,flow/checks/floorplan_check.tcl,$(ECO2_CHECKS)/floorplan_slice.log) > /dev/null \
 	  || { grep -E '^FAIL ' $(ECO2_CHECKS)/floorplan_slice.log; tail -n 5 $(ECO2_CHECKS)/floorplan_slice.log; exit 1; }
 	grep -c '^ok ' $(ECO2_CHECKS)/floorplan_slice.log

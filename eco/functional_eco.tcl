@@ -281,15 +281,33 @@ proc nearest {inst candidates} {
 dict for {source names} $patch_clock_peers {
     dict set clock_peers $source [lmap name $names {inst_of $name}]
 }
+# Each leaf clock net takes at most three new flops: with all of them on the
+# nearest leaves, 49 clock pins rose to 64 ps of slew at TT, over 60.
+set leaf_limit 3
+set leaf_added [dict create]
 foreach entry $patch_flops {
     set flop [inst_of [lindex $entry 0]]
-    set peer [nearest $flop [dict get $clock_peers [dict get $new_flop_clock [$flop getName]]]]
+    set peers [dict get $clock_peers [dict get $new_flop_clock [$flop getName]]]
+    set ranked [lsort -integer -index 0 [lmap candidate $peers {list [distance $flop $candidate] $candidate}]]
+    set peer ""
+    foreach pair $ranked {
+        set leaf [[[lindex $pair 1] findITerm CLK] getNet]
+        if {![dict exists $leaf_added [$leaf getName]] || [dict get $leaf_added [$leaf getName]] < $leaf_limit} {
+            set peer [lindex $pair 1]
+            break
+        }
+    }
+    if {$peer eq ""} {
+        error "no leaf clock net left for [$flop getName]"
+    }
+    dict incr leaf_added [[[$peer findITerm CLK] getNet] getName]
     foreach pin {CLK SE} {
         set net [[$peer findITerm $pin] getNet]
         [$flop findITerm $pin] connect $net
         touch $net
     }
 }
+puts "eco: new flops on [dict size $leaf_added] leaf clock nets"
 
 # Scan: each new flop goes into the chain of a near scan flop, right after
 # it, with the chains kept within one flop of each other
