@@ -3,7 +3,9 @@ ZMC design review
 
 The plan was reviewed before design work by working concrete cases through
 it against the requirements alone. Findings R1 to R12 come from that review
-and S1 to S5 from a second one. Each row gives the failing case, its
+and S1 to S5 from a second one. V1 to V4 come from a review of the release 1.1
+page-reservation rule by a reviewer who had no part in it and read only the
+requirements and the revised sections. Each row gives the failing case, its
 severity, the change made, and the run or check that covers it. Bench runs
 are named by their plusargs, directed cases by their names in
 ``tests/cases/``, and layout and check runs by their records in ``runs/``.
@@ -205,24 +207,70 @@ are named by their plusargs, directed cases by their names in
        offset in every other run
    * - S3
      - Three zones of a set kept taking page reservations as they were freed,
-       and the fourth was refused on every retry, without bound.
+       and the fourth was refused on every retry, without bound. Release 1.0
+       recorded one refused zone, but a zone refused for another zone's
+       record was never recorded itself, and was refused again when the
+       recorded zone cleared its record with an append that took no new page
+       and retook it with its next page.
      - medium
-     - Each set records one refused zone. While it is recorded, the other
-       zones get no new page. The record clears when that zone is admitted,
-       reset or finished.
-     - Case ``reservation_starve``, ``test=refusals`` (the record set, refused
-       and cleared by finish and by reset, the starving pattern and the record
-       in one set of every slice), ``test=random`` (sets with all four zones
-       busy), model runs ``protocol_set`` and ``pipeline`` (the recorded zone
-       is admitted within one retry once the pages in flight at its refusal
-       complete), ``protocol_no_refused_record`` and
-       ``pipeline_no_refused_record`` (without the record it is refused after
-       they complete). Open: ``protocol_bystander`` fails, because a zone
-       refused for another zone's record is never recorded itself, and is
-       refused again when the recorded zone clears its record with an append
-       that takes no new page and retakes it with its next block. The RTL is
-       frozen, so the fix (keep the record over such an append and hand it to
-       the first zone it refused) is not made
+     - Release 1.1. Each set records one refused zone and keeps a waiting
+       flag per zone. The record is kept over appends that need no new page
+       and passes, in the order of the zones' places after the recorded one,
+       to the next waiting zone when the recorded zone takes its page, is
+       reset or finished, or has a command answered with status 1 or 3. A
+       refused zone is recorded within three hand-overs. The hand-over is
+       worked out in S2, since in S1 it left the slice 62 ps short after the
+       ECO. Release 1.0's behaviour is an erratum of that release.
+     - ``test=bystander`` (the bystander pattern in one set of every slice
+       with the bound checked, a directed sequence of every status, status 1
+       and 3 releases, the bypass through lookups and completions), fails on
+       the 1.0 RTL (``make bench-bystander-1.0``), passes on the patched RTL
+       and on the ECO netlists from random and all-ones starts; case
+       ``reservation_handover``; model runs ``protocol_bystander``,
+       ``protocol_three_zones``, ``pipeline``, and the failing
+       ``protocol_bystander_1_0``, ``protocol_three_zones_1_0``,
+       ``protocol_three_zones_fixed_order`` and
+       ``pipeline_waiting_no_bypass``
+   * - V1
+     - Review of the release 1.1 rule. A recorded zone whose refused command
+       is later answered with status 1 (over capacity after an append of its
+       own that took no page) may send nothing more, and kept the record with
+       its set's count at 0, so a waiting zone was refused without bound.
+     - high
+     - A command answered with status 1 or 3 releases its zone's record or
+       waiting flag as a finish does. The host's obligation names the events
+       that end a record.
+     - ``test=bystander`` set 50 (status 1 and 3 on the recorded zone and on
+       waiting zones), Python model test ``test_reservation_given_up``
+   * - V2
+     - The bound said a recorded zone's retry is admitted once the other
+       zones' pages complete, but its own window (status 6 at step 8) or
+       capacity can still refuse it.
+     - medium
+     - The bound is stated for step 9 only. Steps 1 to 8 still apply.
+     - Interface and specification text. No bench check reaches a recorded
+       zone refused at its own window (a listed gap)
+   * - V3
+     - The bypass rule did not say which operation in S3 supplies the set's
+       count, record and flags. A lookup of another zone between two
+       commands of one set could pass on a stale count.
+     - medium
+     - Every zone operation (command, completion, lookup, fill) carries its
+       set's count, record and flags through S2 and S3 and writes them back,
+       so the bypass may come from any of them. Flush-engine operations write
+       none and are never a source.
+     - ``test=bystander`` set 60 (command, two lookups or completions of
+       another zone, then a command that needs a page, in consecutive issue
+       slots, checked by the issue-order monitor), model run
+       ``pipeline_waiting_no_bypass``
+   * - V4
+     - The specification said the record passes on a reset, where the
+       interface says an ok reset, and spoke of appends only where writes
+       follow the same rule.
+     - low
+     - The specification says ok reset and append or write throughout.
+     - ``test=bystander`` set 40 (a reset answered with status 4 leaves the
+       record and flags, a write off ``wp`` releases a flag)
    * - S4
      - A page left the flush queue when sent, while still short of the flash
        back end. A lookup then missed, and the fill fetched for it lacked the

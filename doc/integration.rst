@@ -215,7 +215,8 @@ Hand-off views
 
 ``make handoff`` builds every view from a clean checkout into
 ``build/handoff``, one folder a release and level: ``pre_update/zmc_slice``,
-``pre_update/zmc_top``, ``eco/zmc_slice`` and ``eco/zmc_top``. The file names
+``pre_update/zmc_top``, ``eco/zmc_slice`` and ``eco/zmc_top`` for release 1.0,
+and ``release_1_1/zmc_slice`` and ``release_1_1/zmc_top`` for release 1.1. The file names
 are the same in each, and each folder has a ``MANIFEST.txt`` with the sums.
 ``pre_update`` is the layout signed off under the installed kit. ``eco`` is
 the same layout after the kit-update ECO (ZMC specification, Kit update),
@@ -291,3 +292,28 @@ hold repair pads the narrow-hold ends of the spine. Nothing was moved in
 the top: its new buffers went into free sites. The counts are those of the
 clean sign-off run (runs/signoff_clean_2.rst) on commit 20f7640, in which
 all four configurations gave SIGNOFF PASS.
+
+
+Release 1.1
+-----------
+
+Release 1.1 changes one function: fair page reservations between the zones
+of a cache set (ZMC interface, Page reservations; release 1.0 is an erratum
+there). It is a functional ECO of the slice on release 1.0's routed ECO
+database under the updated kit, and the top is the release 1.0 ECO top timed
+again with the slice's new views. For chip integration:
+
+* Outline, pins, pin order and the slice's and top's abstracts are those of
+  release 1.0. The slice's LEF is byte for byte the frozen one.
+* The timing views, netlists, SPEF and GDS of both levels are issued again in
+  ``build/handoff/release_1_1``. Port budgets and constraints are unchanged.
+* Each slice chain is 34 flops longer (608 or 609 flops), so core chains 0
+  to 15 are 136 flops longer than the table in Scan chains gives, and the
+  ``clk_axil`` chain is unchanged. The flow's chain reports give the order,
+  ``build/zmc_slice_eco2/reports/scan_chains.txt`` for the slice.
+* The top's own repair for the new views resized or added 10 cells.
+
+The change counts of release 1.1 are the sign-off's frozen-check figures of
+``zmc_slice_eco2`` and ``zmc_top_eco2``; the run record runs/eco_2.rst gives
+the flow's own counts (1,307 cells added, moved or resized in the slice and
+10,233 nets routed again, 10 cells in the top).

@@ -61,6 +61,18 @@ the landing's own CI is the check of the last commit. The RTL
 is frozen (runs/rtl_freeze.rst). What is open is listed under "Open items"
 below; `signoff/pending` is empty.
 
+**Release 1.1, in progress, not signed off.** Release 1.1 fixes review row
+S3 (fair page reservations between the zones of a set) as a functional ECO
+on release 1.0's ECO databases, patched in `eco/fair_reservation.patch` and
+built by `make eco2` (runs/eco_2.rst). Its two configurations are
+`signoff/zmc_slice_eco2.toml` and `signoff/zmc_top_eco2.toml`. On the
+commit that adds this paragraph their sign-off runs had just started; a
+first run of the slice failed only the clock slew check, now fixed in the
+ECO stage. The new bench phase `test=bystander` fails on the 1.0 RTL and
+passes on the patched RTL, and the slice's sign-off passed its bench,
+coverage, rtl, equiv and frozen checks on the earlier ECO layout. Release
+1.0 is unchanged and still builds with `make signoff`.
+
 ## Targets and results
 
 Setup and hold are the sign-off's `slack` figures (every mode, SS and FF,
@@ -107,11 +119,20 @@ runs/eco_1.rst (the ECO) and runs/top_route_3.rst (the top's layout).
 
 ## Open items
 
-- A zone refused because another zone of its set holds the refused-zone
-  record is never recorded itself, and the protocol model's
-  `protocol_bystander` run shows that it can be refused again without bound
-  (design review, row S3). The RTL is frozen, so the fix is not made; the
-  run stays in `make model` as an open finding.
+- Release 1.0: a zone refused because another zone of its set holds the
+  refused-zone record is never recorded itself and can be refused without
+  bound (design review, row S3; erratum in the specification). Release 1.1
+  fixes it and is not yet signed off: its two sign-off runs, the project's
+  scripts on its layouts (flat timing, scan shift, four-state, gate-level
+  resets, power and drop), the clean `make signoff` of all six
+  configurations and the release runs are still to be done.
+- Release 1.1's slice is at 65.1% utilization after the ECO, above the
+  floorplan's 62% target; the ECO's floorplan check holds it to the 70%
+  placement density instead, and the outline is the frozen one.
+- Release 1.1 review row V2: no bench check reaches a recorded zone refused
+  at its own window. The issue-order monitor of the bench's bypass case
+  reads RTL signals, so the gate-level and sign-off runs check the statuses
+  but not that the operations were consecutive.
 - The sign-off figures that involve a macro rest on its typical-only
   Liberty and are estimates.
 - DRC is sampled: the top's run checks 360 of its 1800 windows of 10 um and
