@@ -33,11 +33,11 @@ number of resets. A core reset clears the slice, the mergers and the
 completions in flight and keeps the back end's store and any fill in flight.
 
 The slice holds the zone words with their lap-parity window, the set's lines
-with pin and dirty state, the reservation count, the refused-zone record and
-the flush queue. A completion needs two free queue entries and a fill or
-flush-engine step one, as the credits require. The flush engine may take any
-dirty unpinned line at any time, which covers every setting of ``FLUSH_HIGH``
-and ``FLUSH_LOW``.
+with pin and dirty state, the reservation count, the refused-zone record with
+the set's waiting flags, and the flush queue. A completion needs two free
+queue entries and a fill or flush-engine step one, as the credits require. The
+flush engine may take any dirty unpinned line at any time, which covers every
+setting of ``FLUSH_HIGH`` and ``FLUSH_LOW``.
 
 Physical addresses are not numbers in the model. Every extent carries the
 life of its zone in which it was written, and an extent is right when that
@@ -57,60 +57,86 @@ refused-zone record (``REFUSED_RECORD``) and the flush acknowledgement
 (``FLUSH_ACK``). Without the acknowledgement a page leaves the queue, and its
 credit returns, as soon as it is sent, and it then waits in the merger.
 
+``FAIR_HANDOVER`` gives the page-reservation rule of release 1.1, and off it
+gives the rule of release 1.0. In release 1.1 the record is kept over an
+append that takes no new page, and a zone refused for another zone's record
+sets its own waiting flag. When the recorded zone is admitted with a new page,
+reset or finished, or has an append answered over capacity (status 1), the
+record passes to the first waiting zone after it in set order, whose flag is
+cleared. The record clears only when no zone waits. The same reset, finish or
+status 1 of a waiting zone clears its own flag. In release 1.0 the record
+clears on every admission, reset or finish of the recorded zone, and a zone
+refused for it is not remembered. With ``CYCLIC_HANDOVER`` off the record passes to
+the waiting zone with the lowest place in the set instead.
+
 A completion or fill that misses may take any way of the best class (invalid,
 then clean unpinned, then dirty unpinned). The LRU order picks one of these,
 so the results hold for it and for any other order. The model then needs no
 LRU state and its ways are interchangeable, which cut the set run from about
 3.9 to 1.0 million states.
 
-The model runs in two configurations, because one set with every generation
-value was far past five minutes (16 million states were not enough for two
-lives of two zones).
+The model runs in three configurations. One set with every generation value
+was far past five minutes (16 million states were not enough for two lives of
+two zones), and so was a set of three zones with its lines and flush queue.
+After five minutes on four threads that run had explored 5.7 million states
+with 440,000 still queued, and 7.7 million with 550,000 queued when an append
+took one block only. The three-zone run therefore leaves out the map cache
+(``MAP_CACHE`` off).
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - Size
      - Design
      - Set run
      - Lives run
+     - Three-zone run
    * - Zones in the set
      - 4
      - 2
      - 1
+     - 3
    * - Ways, reservation limit
      - 4, 4 pages
      - 2, 2 pages
      - 2, 2 pages
+     - none, 2 pages
    * - Window
      - 256 blocks
+     - 4 blocks
      - 4 blocks
      - 4 blocks
    * - Page
      - 4 extents of 64 blocks
      - 2 extents of 2 blocks
      - 2 extents of 2 blocks
+     - 2 extents of 2 blocks
    * - Zone capacity
      - ``ZONE_CAP``
      - 8 blocks (2 pages)
      - 12 blocks (3 pages)
+     - 8 blocks (2 pages)
    * - Blocks an append
      - 1 to 64
+     - 1 or 2
      - 1 or 2
      - 1 or 2
    * - Flush queue
      - 4 pages
      - 2 pages
      - 2 pages
+     - none
    * - Generation, header
      - 24 bits, 4 bits
      - 2 bits, 1 bit
      - 2 bits, 1 bit
+     - not used
    * - Lives of a zone
      - unbounded
      - 1
      - 4 (5 in the wrap run, 2 in the header runs)
+     - 1
 
 The window is as long as a page, as at 256 blocks, so a zone has at most two
 pages in flight and an append can need two new pages at once.
@@ -138,13 +164,22 @@ them:
   does, so this check also keeps ``EXTENT_CONFLICT`` at zero with a back end
   that keeps its obligations.
 * A completion that misses always finds an unpinned way.
-* A zone recorded as refused is admitted within one retry once the pages
-  that the other zones of its set had in flight at its refusal have
-  completed, whatever the other zones ask for meanwhile. A page counts as
-  completed when ``dp`` has passed its end or its zone has nothing in flight.
-  No append needs more pages than an idle set has. Rumur's liveness only asks that a good state stay
-  reachable, which holds even without the record, so the wait is checked as
-  this bound on retries instead.
+* A recorded zone is admitted within one retry once the pages that the
+  other zones of its set had in flight when it was recorded have completed,
+  whatever the other zones ask for meanwhile. This holds whether it was
+  recorded at its own refusal or by a handover. A page counts as completed
+  when ``dp`` has passed its end or its zone has nothing in flight. No append
+  needs more pages than an idle set has. Rumur's liveness only asks that a
+  good state stay reachable, which holds even without the record, so the wait
+  is checked as this bound on retries instead.
+* A zone refused for another zone's record is recorded within ``ZONES - 1``
+  handovers (with ``CHECK_BYSTANDER``). For every zone so refused the model
+  counts the times the record has since left a zone without going to it, and
+  a refusal for another zone's record after ``ZONES - 1`` of them is an
+  error. A record that clears while the zone waits counts as one. The count
+  ends when the zone is recorded, takes a new page, is reset or finished, or
+  has an append answered over capacity.
+* A waiting flag is set only while another zone is recorded.
 * From every state, a state can be reached in which every zone has
   ``dp == wp`` and the flush queue is empty. This is the deadlock check.
   Rumur's own deadlock detection is off, because an append can always be
@@ -160,11 +195,20 @@ What the cut-down sizes leave out:
   pages of old lives in the queue and the store are checked in the lives run,
   which has one zone. A reset of one zone while another zone of the set holds
   lines is checked only for zones without data.
-* Writes are not separate. A write at ``wp`` takes the append's path and a
-  write at another offset changes nothing.
+* Writes are not separate. A write at ``wp`` takes the append's path. A
+  write at another offset (status 3) acts on the record and the waiting flags
+  exactly as an append over capacity, which the model has, and changes
+  nothing else.
 * One set and one slice. Other sets share only the flush queue, whose credit
   rules the pipeline model checks.
-* At most one fill in flight, and one refused zone competing with one other.
+* At most one fill in flight.
+* Three zones compete for the record only in the three-zone run, which has
+  no lines, flush queue, back end store or fills. Its completions only set
+  window bits and move ``dp``, and the checks of lookups and lost pages are
+  off. The reservation rules read only the zone words, the
+  count, the record and the waiting flags, so they lose nothing by the cut.
+  A fourth zone of the set, and with it the third handover of the bound, is
+  not checked.
 * Time. The lives run bounds the generation advances that a fill waits
   across, not the cycles. The rule that only a reset of a zone with data
   advances the generation is what turns the fill turnaround of the ZMC
@@ -196,7 +240,7 @@ two edges.
    * - S0
      - Issue on even cycles. Credits taken. Zone word read from the
        register file, window word read (completions), tags read, set flags
-       read.
+       read (with the record and the waiting flags).
    * - S1
      - Zone word and set flags taken from the S3 operation's registers when
        it names the same slot or writes the set's flags. Checks and admission,
@@ -204,9 +248,9 @@ two edges.
        address. Credits the operation cannot use are returned.
    * - S2
      - Contiguity scan from the registered window word, data merge and
-       write, flush capture, pin, dirty and LRU flags, reservation count and
-       record. A completion's page credit is returned when the page did not
-       finish.
+       write, flush capture, pin, dirty and LRU flags, reservation count,
+       record and waiting flags. A completion's page credit is returned when
+       the page did not finish.
    * - S3
      - Zone word and set flags written.
 
@@ -216,7 +260,10 @@ taken at issue (``CREDITS_AT_ISSUE``, off meaning that one free queue entry
 is checked at issue and nothing is reserved, as in the plan before review
 case R3), two
 credits for a completion (``TWO_FOR_COMPLETION``) and the refused-zone record
-(``REFUSED_RECORD``).
+(``REFUSED_RECORD``). ``FAIR_HANDOVER`` gives the release 1.1 rule as in the
+protocol model. With ``WAITING_BYPASS`` off, S1 takes the waiting flags from
+the copy read at issue even when the S3 operation has written them, while the
+rest of the set flags are still bypassed.
 
 The zone-state file has one read and one write port and returns the old word
 when a read and a write of one address meet on an edge. The window, tag and
@@ -242,9 +289,10 @@ The checks:
   zone life got. This is the host's view of a lost zone-word write. A lost
   write stops at the S1 check first, unless ``CHECK_STAGES`` is off.
 * The recorded zone is admitted within one retry once the zones that had a
-  page in flight at its refusal have nothing in flight, as in the protocol
-  model. The refusal and the completions are followed in transaction order,
-  at S1 and at a completion's S2.
+  page in flight when it was recorded have nothing in flight, as in the
+  protocol model, also after a handover. The recording and the completions
+  are followed in transaction order, at S1 and at a completion's S2.
+* A waiting flag is set only while another zone is recorded.
 
 Two zones share one set of one way with a reservation limit of one page.
 Each zone has one page (capacity 4, two extents of two blocks), the window is
@@ -257,6 +305,8 @@ What this leaves out:
 
 * The LRU order and lines of several ways, including two pages of one zone
   and appends that need two new pages at once (the protocol model has these).
+* The handover order, because of two zones at most one waits. The protocol
+  model's three-zone run checks it.
 * Operations of different sets, which share only the credits. The set
   bypass is then simply not taken.
 * Boundary registers, round-robin arbitration, response buffers, the
@@ -280,11 +330,11 @@ Results
 The table is from one run of every target on the project machine, one after
 another, while other jobs shared it. The check time is Rumur's own, and the
 wall time adds generating and compiling the verifier. Both vary by about a
-fifth with the machine's load. A clean ``make model`` takes about 17
-minutes. The pipeline run is the nearest to the limit. If it passes five
-minutes, lookups are the first thing to leave out, as the run with credits
-checked at capture does. The case column names the review case of the ZMC
-design review that a run covers.
+fifth with the machine's load. A clean ``make model`` took 25 minutes. The
+pipeline run is the nearest to the limit, with 235 s of checking. If it passes
+five minutes, lookups are the first thing to leave out, as the run with
+credits checked at capture does. The case column names the review case of the
+ZMC design review that a run covers.
 
 .. list-table::
    :header-rows: 1
@@ -303,33 +353,49 @@ design review that a run covers.
      - S3, S4
      - pass
      - pass
-     - 1,038,229
-     - 111
-     - 132
+     - 1,240,448
+     - 121
+     - 144
    * - ``protocol_lives``
      - ``LIVES_RUN``
      - R11, S1
      - pass
      - pass
      - 565,238
-     - 25
-     - 44
+     - 27
+     - 40
    * - ``pipeline``
      - none
      - R3, R4, S3
      - pass
      - pass
-     - 37,120,084
-     - 213
-     - 237
+     - 39,870,376
+     - 235
+     - 261
+   * - ``protocol_bystander``
+     - ``CHECK_BYSTANDER`` on
+     - S3
+     - pass
+     - pass
+     - 1,240,448
+     - 141
+     - 160
+   * - ``protocol_three_zones``
+     - ``CHECK_BYSTANDER`` on, ``ZONES`` 3, ``MAP_CACHE`` off, ``WAYS`` 1
+     - S3
+     - pass
+     - pass
+     - 1,257,677
+     - 111
+     - 127
    * - ``protocol_merge_always``
      - ``LIVES_RUN``, ``STORE_REPLACE`` off
      - R11
      - pass
      - pass
      - 808,677
-     - 40
-     - 58
+     - 41
+     - 67
    * - ``protocol_header_replace``
      - ``LIVES_RUN``, ``FULL_GENERATION`` off, ``ZONE_LIVES`` 2
      - R11
@@ -337,15 +403,15 @@ design review that a run covers.
      - pass
      - 35,419
      - 1
-     - 24
+     - 18
    * - ``protocol_header_merge``
      - as above, ``STORE_REPLACE`` off
      - R11
      - "cached extents belong to the zone's current life"
      - fails
      - 36,060
-     - 5
-     - 26
+     - 4
+     - 20
    * - ``protocol_header_only``
      - ``LIVES_RUN``, ``FULL_GENERATION`` off, ``CHECK_BASES`` off
      - S1
@@ -361,15 +427,15 @@ design review that a run covers.
      - fails
      - 16,395
      - 2
-     - 22
+     - 18
    * - ``protocol_no_flush_ack``
      - ``FLUSH_ACK`` off
      - S4
      - "lookup answered miss only when the back end holds the extent"
      - fails
-     - 1,632
-     - 0
-     - 22
+     - 1,636
+     - 1
+     - 20
    * - ``protocol_no_refused_record``
      - ``REFUSED_RECORD`` off
      - S3
@@ -377,15 +443,31 @@ design review that a run covers.
      - fails
      - 1,683
      - 0
-     - 20
-   * - ``protocol_bystander``
-     - ``CHECK_BYSTANDER`` on
-     - S3 (open)
-     - "zone refused for another zone's record waits for that record only"
+     - 26
+   * - ``protocol_bystander_1_0``
+     - ``CHECK_BYSTANDER`` on, ``FAIR_HANDOVER`` off
+     - S3
+     - "zone refused for another zone's record is recorded within ZONES-1 handovers"
      - fails
-     - 7,130
+     - 7,132
      - 1
-     - 22
+     - 25
+   * - ``protocol_three_zones_1_0``
+     - as ``protocol_three_zones``, ``FAIR_HANDOVER`` off
+     - S3
+     - "zone refused for another zone's record is recorded within ZONES-1 handovers"
+     - fails
+     - 93,044
+     - 8
+     - 28
+   * - ``protocol_three_zones_fixed_order``
+     - as ``protocol_three_zones``, ``CYCLIC_HANDOVER`` off
+     - S3
+     - "zone refused for another zone's record is recorded within ZONES-1 handovers"
+     - fails
+     - 90,943
+     - 10
+     - 33
    * - ``protocol_pin_when_idle``
      - ``PIN_IN_FLIGHT_ONLY`` off
      - none
@@ -393,7 +475,7 @@ design review that a run covers.
      - fails
      - 672
      - 0
-     - 22
+     - 21
    * - ``pipeline_odd_spacing``
      - ``FIXED_PHASE`` off
      - R4
@@ -401,7 +483,7 @@ design review that a run covers.
      - fails
      - 316
      - 0
-     - 30
+     - 32
    * - ``pipeline_odd_spacing_lba``
      - ``FIXED_PHASE`` off, ``CHECK_STAGES`` off
      - R4
@@ -409,46 +491,58 @@ design review that a run covers.
      - fails
      - 316
      - 0
-     - 30
+     - 33
    * - ``pipeline_credits_at_capture``
      - ``CREDITS_AT_ISSUE`` off, ``LOOKUPS`` off
      - R3
      - "flush queue overflow, dirty page lost"
      - fails
-     - 8,118,080
-     - 158
-     - 190
+     - 8,517,687
+     - 187
+     - 220
    * - ``pipeline_one_completion_credit``
      - ``TWO_FOR_COMPLETION`` off
      - R3
      - "operation captured more pages than its credits"
      - fails
-     - 2,096,576
-     - 38
-     - 70
+     - 2,194,355
+     - 41
+     - 78
    * - ``pipeline_page_credit_in_s1``
      - ``KEEP_PAGE_CREDIT`` off
      - R3
      - "operation captured more pages than its credits"
      - fails
-     - 106,917
+     - 109,185
      - 2
-     - 28
+     - 34
    * - ``pipeline_no_refused_record``
      - ``REFUSED_RECORD`` off
      - S3
      - "recorded zone admitted within one retry once its set's earlier pages complete"
      - fails
      - 21,310
-     - 0
-     - 29
+     - 1
+     - 32
+   * - ``pipeline_waiting_no_bypass``
+     - ``WAITING_BYPASS`` off
+     - S3
+     - "S1 set flags differ from transaction order"
+     - fails
+     - 21,292
+     - 1
+     - 31
 
 The design as specified passes both models, and every failing run fails with
 the message it is expected to print. Its trace is in its log. The
 merge-always run shows that the back end's replace rule is not what keeps old
-extents out of the cache (see below). ``protocol_bystander`` is not a rule
-taken out. It checks a bounded wait that the design does not give, and stays
-listed as open until the specification decides on it.
+extents out of the cache (see below). The page-reservation rule of release
+1.1 passes ``protocol_bystander`` and ``protocol_three_zones``, which also
+check the wait of a zone refused for another zone's record. The rule of
+release 1.0 fails that check with two zones and with three. With two zones
+under release 1.1 the check adds no state, because the zone it follows is
+exactly the waiting zone and its count stays at zero, so ``protocol_set``
+and ``protocol_bystander`` visit the same states.
 
 
 What the models decided
@@ -491,20 +585,56 @@ specification or the ZMC interface should be stated there.
   A lookup matches a queued page of any generation.
 * The host must retry a status 6 append, or reset or finish its zone,
   because a recorded zone blocks new pages for the others. The recorded zone
-  is then admitted within one retry once the pages in flight at its refusal
-  complete.
-* The record bounds the wait of the recorded zone only. A zone refused
-  because another zone is recorded is not recorded itself, and the record can
-  pass to another zone, or back to the same one, before its retry. The
+  is then admitted within one retry once the pages in flight when it was
+  recorded complete.
+* In release 1.0 the record bounds the wait of the recorded zone only. A
+  zone refused because another zone is recorded is not remembered. The
   recorded zone clears its own record with an append that needs no new page
   and takes it again with the next one, so the other zone is refused by two
-  records in turn (``protocol_bystander``, with two zones). With four zones
-  the record can pass among three of them, and nothing in the rule bounds the
-  fourth zone's wait, though the two-zone model cannot show that. The
-  specification should decide whether that wait needs a bound, for example
-  by not clearing the record on an append that takes no new page and by
-  handing it on to the first zone that it refused. Until then this run is
-  listed as open.
+  records in turn (``protocol_bystander_1_0``). The three-zone run finds
+  another way, in which the recorded zone, still empty, drops the record by a
+  reset and takes it again with its next append
+  (``protocol_three_zones_1_0``). Release 1.1 keeps the record over an
+  append that needs no new page and hands it on to the zones it refused.
+* We keep the waiting flags beside the record, one for each zone of the set,
+  in the set flags that are read at issue and written in S3. A flag is set
+  only while another zone is recorded, and never for the recorded zone, so
+  the handover never has to look at the recorded zone's own flag. Both
+  models check this in every state. Written once without clearing the flag
+  of the zone it records, the handover failed this check in both models.
+* The handover must search from the place after the recorded zone. Each
+  handover that passes a waiting zone then brings the record nearer to it in
+  set order, so the zone is recorded within ``ZONES - 1`` handovers. A search
+  from place 0 lets the record pass between the first two places while the
+  zone at the third waits (``protocol_three_zones_fixed_order``).
+* The bound is stated in handovers. A zone refused for another zone's record
+  is recorded within ``ZONES - 1`` handovers (three in the design), and from
+  then on the recorded zone's own bound holds. Handovers by a reset or a
+  finish give no page, so at most ``ZONES - 1`` page-taking admissions of
+  the other zones come first. A zone that appends within its own pages while
+  it waits keeps its flag.
+* A command answered with status 1 or 3 can never be admitted, so the
+  record passes on and the zone's flag clears. Both models reach this with a
+  recorded zone that asks for more blocks than its capacity leaves. The
+  bounds hold without that step too, because they are stated on refusals and
+  the model never obliges the recorded zone to retry. What it prevents, a
+  set blocked by a recorded zone whose host only sends such commands, is
+  outside what the models check.
+* A zone recorded by a handover waits for the pages in flight just after the
+  operation that hands the record on, which include the new pages of a
+  zone admitted in that operation.
+* With two zones the handover order cannot matter, so the model gives both
+  zones place 0 and Rumur's symmetry reduction still treats them as
+  interchangeable. With places 0 and 1 the bystander run had twice the
+  states (2,480,886 against 1,240,448).
+* In the pipeline the waiting flags need the same S1 bypass as the record.
+  Without it an operation issued two cycles after a refusal for another
+  zone's record reads the flags as they were before that refusal. A handover
+  in its S1 then clears the record instead of passing it on, and its S3 write
+  drops the new flag (``pipeline_waiting_no_bypass``). With two zones the
+  dropped zone is recorded at its next retry anyway, so at the model's size
+  the fault shows only at the stage check, and the bench needs a third zone
+  to see it at the ports.
 * In the pipeline, every operation reads the set flags in S0 and is a bypass
   source in S3, lookups included (they move the LRU order). Unused credits
   return at the end of S1, and a completion keeps its page credit only when
@@ -516,10 +646,11 @@ Counterexamples and directed tests
 ----------------------------------
 
 Each failing run gives a concrete sequence. Below, the model's trace is
-followed by the directed test that the bench runs at full size. Zones A, B, C
-and D are four zones of one set, 512 apart (for example zones 0, 512, 1024
-and 1536, which share slice 0 and set 0). An append of 256 blocks stands for
-four appends of 64.
+followed by the directed test at full size. Zones A, B, C and D are four
+zones of one set, 512 apart (for example zones 0, 512, 1024 and 1536, which
+share slice 0 and set 0). Their places in the set are 0 to 3 in that order,
+so the handover after A looks at B, C and D in turn. An append of 256 blocks
+stands for four appends of 64. Statuses are those of release 1.1.
 
 Generation compared in the header only (``protocol_header_only``)
   In the model, zone A appends blocks 0 to 8, one or two at a time, and
@@ -585,16 +716,68 @@ Starvation without the refused-zone record (``protocol_no_refused_record``)
   one more block, so each has two pages in flight and the count is 4. A's
   append of one block gets status 6 and A is recorded. B completes blocks 1
   to 255, which frees one page. D's append of one block must get 6 while A is
-  recorded. A's retry is admitted, which clears the record, and D's next
+  recorded. A's retry is admitted and the record passes to D, and D's next
   retry gets 6 until another page frees.
 
-Zone refused for another zone's record (``protocol_bystander``)
-  In the model, with a limit of two pages, zones A and B have page 0 in
-  flight. B asks for page 1 and is recorded, and then A asks for page 1 and
-  is refused for B's record. B appends one more block in page 0, which needs
-  no new page, is admitted and clears the record. B's next block needs page
-  1, so B is refused and recorded again, and A's retry is refused again.
-  There is no bench test until the specification settles the rule.
+Record of release 1.0 (``protocol_bystander_1_0``)
+  In the model, with a limit of two pages, B appends block 0, A appends
+  block 0, B appends blocks 1 and 2 and A appends blocks 1 and 2, all
+  admitted, so both have page 0 in flight. B completes block 0 and appends
+  blocks 3 and 4, which need page 1, and is refused and recorded. A completes
+  block 0 and appends blocks 3 and 4, and is refused for B's record. B
+  appends block 3, which needs no new page, is admitted and clears the
+  record. B appends block 4, is refused and recorded again, and A's retry is
+  refused by the second record. Under release 1.1 the same statuses come
+  back, but B stays recorded throughout and A waits.
+
+  At full size, C appends 256 blocks, completes block 0 and appends one more
+  block (count 2). A appends 256 blocks (count 3) and B appends 255 blocks
+  (count 4). B completes block 0 and appends two blocks, which need B's page
+  1, and gets 6. A completes block 0 and appends one block, which needs A's
+  page 1, and gets 6. B appends one block (ok, no new page) and then one more,
+  which gets 6, and A's retry gets 6. C completes blocks 1 to 255 (count 3).
+  A's retry gets 6, and B's retry is admitted and hands the record to A (count
+  4). C completes block 256 (count 3). D's append of one block must get 6 and
+  A's retry must be admitted. Under release 1.0 A is not remembered, so B's
+  admission clears the record, D is admitted and A's retry gets 6.
+
+Three zones under release 1.0 (``protocol_three_zones_1_0``)
+  In the model, with a limit of two pages, A and B append one block each,
+  and C's append of one block is refused and recorded. A appends two blocks
+  in page 0, completes block 0 and appends two blocks that need page 1, and
+  is refused for C's record. C is reset, which clears the record, appends
+  one block and is recorded again. After a second reset and append, A is
+  refused by C's third record. Under release 1.1 the first reset hands the
+  record to A.
+
+  At full size, A appends 256 blocks (count 1), B appends 256 blocks,
+  completes block 0 and appends one more block (count 3), and D appends one
+  block (count 4). C's append of one block gets 6. A completes block 0 and
+  appends one block, which gets 6. C is reset (ok) and appends one block,
+  which gets 6, and this is done twice. A's retry gets 6. D completes block 0
+  (count 3). C's retry must get 6 and A's retry must be admitted, which hands
+  the record to C (count 4). C's retry gets 6 until B completes blocks 1 to
+  255, and is then admitted. Release 1.0 admits C's retry after D's
+  completion and refuses A's.
+
+Handover in fixed set order (``protocol_three_zones_fixed_order``)
+  In the model, with a limit of two pages, A and C append one block each,
+  and B's append of one block is refused and recorded. A completes its block
+  and appends one more, which needs a new page, and is refused for B's
+  record. C does the same. B is reset, and the record passes to A, the first
+  waiting zone from place 0, instead of C, the first after B. B appends one
+  block and is refused for A's record. A's retry is admitted and the record
+  passes to B, so C is refused for a third record.
+
+  At full size, D appends 256 blocks, completes block 0 and appends one more
+  block (count 2), and A and C append one block each (count 4). B's append
+  of one block gets 6. A completes block 0 and appends one block, which gets
+  6, and C does the same (count 2). B is reset (ok), which must hand the
+  record to C. B's append of one block gets 6, and A's retry must get 6.
+  C's retry is admitted and hands the record to A (count 3). B's retry gets
+  6, A's retry is admitted and hands the record to B (count 4), and B's retry
+  gets 6 until a page frees. In fixed order the reset of B records A, whose
+  retry is then admitted.
 
 Page pinned with nothing in flight (``protocol_pin_when_idle``)
   In the model, zone A persists its only block, so ``dp == wp == 1``. Zone B
@@ -679,3 +862,25 @@ Starvation in the pipeline (``pipeline_no_refused_record``)
   the bypassed flags refuse A's append. At full size, case
   ``reservation_starve`` checks that the other zones are refused new pages
   once they drain while the record stands.
+
+Waiting flags without the bypass (``pipeline_waiting_no_bypass``)
+  In the model, with a limit of one page, B's append of one block issues in
+  cycle 0 and is admitted, and A's append in cycle 2 is refused and recorded.
+  B's completion of block 0 issues in cycle 4, so B has nothing in flight. B
+  appends one block in cycle 6 and is refused for A's record, which sets B's
+  flag in that operation's S3. A's retry issues in cycle 8, and its S1 falls
+  on the edge of that write. It takes the record and the count from the S3
+  registers but the waiting flags as read at issue, without B's, so the stage
+  check fails. Left to run, A would be admitted and the record would clear
+  instead of passing to B.
+
+  At full size, B appends one block, C appends 256 blocks, completes block 0
+  and appends one more block, and D appends one block (count 4). A's append
+  of one block gets 6. B completes block 0 (count 3). B's append of one block
+  and A's retry then go to the slice back to back, with no completion,
+  lookup or fill for that slice in between, so that they issue two cycles
+  apart. B gets 6 and A is admitted, which hands the record to B (count 4).
+  D completes block 0 (count 3). D's append of one block must get 6, and B's
+  retry must be admitted, which hands the record to D. With the waiting flags
+  left out of the bypass the record clears at A's admission, D is admitted
+  and B gets 6.

@@ -28,6 +28,16 @@ model_pipeline.source := model/zmc_pipeline.m
 model_pipeline.edits :=
 model_pipeline.expect := pass
 
+# S3: the bound on a zone refused for another zone's record
+model_protocol_bystander.source := model/zmc_protocol.m
+model_protocol_bystander.edits := CHECK_BYSTANDER=true
+model_protocol_bystander.expect := pass
+
+# S3: three zones of a set compete, without the map cache and flush path
+model_protocol_three_zones.source := model/zmc_protocol.m
+model_protocol_three_zones.edits := CHECK_BYSTANDER=true ZONES=3 MAP_CACHE=false WAYS=1
+model_protocol_three_zones.expect := pass
+
 # R11: the back end's replace rule is not needed once every extent carries the full generation
 model_protocol_merge_always.source := model/zmc_protocol.m
 model_protocol_merge_always.edits := LIVES_RUN=true STORE_REPLACE=false
@@ -70,11 +80,22 @@ model_protocol_no_refused_record.edits := REFUSED_RECORD=false
 model_protocol_no_refused_record.expect := recorded zone admitted within one retry once its set's earlier pages complete
 model_protocol_no_refused_record.threads := 1
 
-# S3, open: a zone refused for another zone's record is refused again by a later record
-model_protocol_bystander.source := model/zmc_protocol.m
-model_protocol_bystander.edits := CHECK_BYSTANDER=true
-model_protocol_bystander.expect := zone refused for another zone's record waits for that record only
-model_protocol_bystander.threads := 1
+# S3: the record of release 1.0, which forgets a zone refused for another zone's record
+model_protocol_bystander_1_0.source := model/zmc_protocol.m
+model_protocol_bystander_1_0.edits := CHECK_BYSTANDER=true FAIR_HANDOVER=false
+model_protocol_bystander_1_0.expect := zone refused for another zone's record is recorded within ZONES-1 handovers
+model_protocol_bystander_1_0.threads := 1
+
+model_protocol_three_zones_1_0.source := model/zmc_protocol.m
+model_protocol_three_zones_1_0.edits := CHECK_BYSTANDER=true ZONES=3 MAP_CACHE=false WAYS=1 FAIR_HANDOVER=false
+model_protocol_three_zones_1_0.expect := zone refused for another zone's record is recorded within ZONES-1 handovers
+model_protocol_three_zones_1_0.threads := 1
+
+# S3: the record handed on in set order from its first place, not from the recorded zone
+model_protocol_three_zones_fixed_order.source := model/zmc_protocol.m
+model_protocol_three_zones_fixed_order.edits := CHECK_BYSTANDER=true ZONES=3 MAP_CACHE=false WAYS=1 CYCLIC_HANDOVER=false
+model_protocol_three_zones_fixed_order.expect := zone refused for another zone's record is recorded within ZONES-1 handovers
+model_protocol_three_zones_fixed_order.threads := 1
 
 model_protocol_pin_when_idle.source := model/zmc_protocol.m
 model_protocol_pin_when_idle.edits := PIN_IN_FLIGHT_ONLY=false
@@ -114,12 +135,19 @@ model_pipeline_no_refused_record.edits := REFUSED_RECORD=false
 model_pipeline_no_refused_record.expect := recorded zone admitted within one retry once its set's earlier pages complete
 model_pipeline_no_refused_record.threads := 1
 
-model_runs := protocol_set protocol_lives pipeline protocol_merge_always \
-  protocol_header_replace protocol_header_merge protocol_header_only \
+# S3: waiting flags read only as issued, without the S1 bypass
+model_pipeline_waiting_no_bypass.source := model/zmc_pipeline.m
+model_pipeline_waiting_no_bypass.edits := WAITING_BYPASS=false
+model_pipeline_waiting_no_bypass.expect := S1 set flags differ from transaction order
+model_pipeline_waiting_no_bypass.threads := 1
+
+model_runs := protocol_set protocol_lives pipeline protocol_bystander protocol_three_zones \
+  protocol_merge_always protocol_header_replace protocol_header_merge protocol_header_only \
   protocol_generation_wrap protocol_no_flush_ack protocol_no_refused_record \
-  protocol_bystander protocol_pin_when_idle pipeline_odd_spacing pipeline_odd_spacing_lba \
+  protocol_bystander_1_0 protocol_three_zones_1_0 protocol_three_zones_fixed_order \
+  protocol_pin_when_idle pipeline_odd_spacing pipeline_odd_spacing_lba \
   pipeline_credits_at_capture pipeline_one_completion_credit \
-  pipeline_page_credit_in_s1 pipeline_no_refused_record
+  pipeline_page_credit_in_s1 pipeline_no_refused_record pipeline_waiting_no_bypass
 
 model_logs := $(foreach r,$(model_runs),$(MODEL_DIR)/zmc_$(r).log)
 

@@ -7,6 +7,10 @@ const
   TWO_FOR_COMPLETION: true;
   REFUSED_RECORD: true;
 
+  -- release 1.1 page reservation with its waiting flags, and their S1 bypass
+  FAIR_HANDOVER: true;
+  WAITING_BYPASS: true;
+
   -- S1 keeps a completion's page credit when its block is at dp
   KEEP_PAGE_CREDIT: true;
 
@@ -75,6 +79,7 @@ type
     reserved: PageCount;
     refused: boolean;
     refusedSlot: Slot;
+    waiting: array[Slot] of boolean;
   end;
 
   Entry: record
@@ -262,6 +267,35 @@ begin
   return forall y: Slot do !holding[y] end;
 end;
 
+-- The record passes from slot s, just admitted, reset or finished with its
+-- new word, to a waiting zone, or clears. With two slots at most one waits,
+-- so the set order of the handover does not arise.
+procedure releaseRecord(var f: Flags; s: Slot; word: ZoneWord);
+var next: Slot;
+    found: boolean;
+begin
+  found := false;
+  if FAIR_HANDOVER then
+    for y: Slot do
+      if !found & f.waiting[y] then
+        next := y;
+        found := true;
+      end;
+    end;
+  end;
+
+  if found then
+    f.refusedSlot := next;
+    f.waiting[next] := false;
+    recordRefusal(next);
+    holding[s] := pages(word.dp, word.wp) > 0;
+  else
+    f.refused := false;
+    undefine f.refusedSlot;
+    clearHolding();
+  end;
+end;
+
 procedure clearOp(var op: Op);
 begin
   undefine op;
@@ -352,6 +386,9 @@ begin
   if writesFlags(op.kind) then
     if writesFlags(stage[3].kind) then
       f := stage[3].flags;
+      if !WAITING_BYPASS then
+        f.waiting := flagsRead.waiting;
+      end;
     else
       f := flagsRead;
     end;
@@ -380,6 +417,9 @@ begin
       need := pages(word.dp, word.wp + op.count) - pages(word.dp, word.wp);
       if REFUSED_RECORD & need > 0 & f.refused & f.refusedSlot != op.slot then
         op.accept := false;
+        if FAIR_HANDOVER then
+          f.waiting[op.slot] := true;
+        end;
       elsif f.reserved + need > RESERVATION_LIMIT then
         assert !(f.refused & f.refusedSlot = op.slot & settled())
           "recorded zone admitted within one retry once its set's earlier pages complete";
@@ -392,16 +432,23 @@ begin
         op.accept := true;
       end;
     end;
+
+    -- an append that can never be admitted moves the record and clears its zone's flag
+    if FAIR_HANDOVER & word.state != Full & word.wp + op.count > ZONE_CAP then
+      f.waiting[op.slot] := false;
+      if f.refused & f.refusedSlot = op.slot then
+        releaseRecord(f, op.slot, word);
+      end;
+    end;
+
     if op.accept then
       assert word.wp >= given[op.slot] "append address handed out twice";
       word.wp := word.wp + op.count;
       given[op.slot] := word.wp;
       word.state := (word.wp = ZONE_CAP ? Full : Open);
       f.reserved := f.reserved + need;
-      if f.refused & f.refusedSlot = op.slot then
-        f.refused := false;
-        undefine f.refusedSlot;
-        clearHolding();
+      if f.refused & f.refusedSlot = op.slot & (need > 0 | !FAIR_HANDOVER) then
+        releaseRecord(f, op.slot, word);
       end;
       for w: Way do
         if t[w].valid & t[w].slot = op.slot then
@@ -413,10 +460,9 @@ begin
 
   case Finish:
     word.state := Full;
+    f.waiting[op.slot] := false;
     if f.refused & f.refusedSlot = op.slot then
-      f.refused := false;
-      undefine f.refusedSlot;
-      clearHolding();
+      releaseRecord(f, op.slot, word);
     end;
     op.word := word;
 
@@ -443,10 +489,9 @@ begin
           writeTags := true;
         end;
       end;
+      f.waiting[op.slot] := false;
       if f.refused & f.refusedSlot = op.slot then
-        f.refused := false;
-        undefine f.refusedSlot;
-        clearHolding();
+        releaseRecord(f, op.slot, word);
       end;
       given[op.slot] := 0;
       holding[op.slot] := false;
@@ -844,6 +889,9 @@ begin
   flags.reserved := 0;
   flags.refused := false;
   undefine flags.refusedSlot;
+  for s: Slot do
+    flags.waiting[s] := false;
+  end;
   for q: QueueIndex do
     clearEntry(queue[q]);
   end;
@@ -983,3 +1031,8 @@ invariant "idle slice flags agree with its tables"
        & (flags.dirty[w] -> tagRam[w].valid)
      end)
     & flags.reserved = totalPages();
+
+invariant "zones wait only behind another zone's record"
+  forall s: Slot do
+    flags.waiting[s] -> flags.refused & flags.refusedSlot != s
+  end;

@@ -11,14 +11,24 @@ const
   REFUSED_RECORD: true;
   FLUSH_ACK: true;
 
+  -- Release 1.1 record, kept over an append that takes no new page and handed
+  -- on to the zones refused for it. Off gives release 1.0.
+  FAIR_HANDOVER: true;
+
+  -- handover to the next waiting zone after the recorded one, off meaning
+  -- the waiting zone first in set order
+  CYCLIC_HANDOVER: true;
+
   -- a page is pinned only while its zone has blocks in flight
   PIN_IN_FLIGHT_ONLY: true;
 
   -- internal check of cached extents, off when a trace that ends at a port is wanted
   CHECK_BASES: true;
 
-  -- bounded wait also for a zone refused because another zone is recorded,
-  -- which the record does not give
+  -- lines, flush path and back end store, which the reservation rules never read
+  MAP_CACHE: true;
+
+  -- bounded wait also for a zone refused because another zone is recorded
   CHECK_BYSTANDER: false;
 
   -- sizes
@@ -114,11 +124,11 @@ type
     until: array[Zone] of Pointer;
   end;
 
-  -- first zone refused for the record of another, and whether that record has cleared since
+  -- A zone refused for the record of another, and how often the record has
+  -- since left a zone without going to it (a cleared record counts too)
   Bystander: record
     valid: boolean;
-    zone: Zone;
-    cleared: boolean;
+    passes: 0..ZONES-1;
   end;
 
 var
@@ -127,7 +137,8 @@ var
   line: array[Way] of Line;
   reserved: PageCount;
   refused: Refusal;
-  bystander: Bystander;
+  waiting: array[Zone] of boolean;
+  bystander: array[Zone] of Bystander;
   queue: array[QueueIndex] of QueueEntry;
 
   -- merger, used only without the flush acknowledgement
@@ -139,6 +150,9 @@ var
 
   -- read path
   fill: MapPage;
+
+  -- zone's place in its set, fixed at the start
+  place: array[Zone] of 0..ZONES-1;
 
 -- zone, page and cache functions
 
@@ -435,18 +449,14 @@ begin
   end;
 end;
 
-procedure clearBystander();
+procedure clearBystander(z: Zone);
 begin
-  bystander.valid := false;
-  bystander.cleared := false;
-  undefine bystander.zone;
+  bystander[z].valid := false;
+  undefine bystander[z].passes;
 end;
 
 procedure clearRefusal();
 begin
-  if bystander.valid then
-    bystander.cleared := true;
-  end;
   refused.valid := false;
   undefine refused.zone;
   undefine refused.until;
@@ -469,6 +479,7 @@ end;
 
 procedure recordRefusal(z: Zone);
 begin
+  clearBystander(z);
   refused.valid := true;
   refused.zone := z;
   for y: Zone do
@@ -477,6 +488,47 @@ begin
     else
       refused.until[y] := 0;
     end;
+  end;
+end;
+
+-- places after r, or from the first place of the set
+function distance(r: Zone; y: Zone): 0..ZONES-1;
+begin
+  if CYCLIC_HANDOVER then
+    return (place[y] + ZONES - place[r]) % ZONES;
+  end;
+  return place[y];
+end;
+
+-- The record leaves zone r for the first waiting zone after r in set order,
+-- or clears when none waits. Every other waiting zone is passed by once more.
+procedure releaseRecord(r: Zone);
+var nearest: 0..ZONES;
+    next: Zone;
+begin
+  nearest := ZONES;
+  for y: Zone do
+    if waiting[y] & distance(r, y) < nearest then
+      nearest := distance(r, y);
+      next := y;
+    end;
+  end;
+
+  for y: Zone do
+    if bystander[y].valid & bystander[y].passes < ZONES - 1 then
+      if nearest = ZONES then
+        bystander[y].passes := bystander[y].passes + 1;
+      elsif y != next then
+        bystander[y].passes := bystander[y].passes + 1;
+      end;
+    end;
+  end;
+
+  if FAIR_HANDOVER & nearest < ZONES then
+    waiting[next] := false;
+    recordRefusal(next);
+  else
+    clearRefusal();
   end;
 end;
 
@@ -510,11 +562,14 @@ begin
       need := pages(word.dp, word.wp + n) - pages(word.dp, word.wp);
       if REFUSED_RECORD & need > 0 & refused.valid & refused.zone != z then
         status := WindowFull;
-        assert !(bystander.valid & bystander.zone = z & bystander.cleared)
-          "zone refused for another zone's record waits for that record only";
-        if CHECK_BYSTANDER & !bystander.valid then
-          bystander.valid := true;
-          bystander.zone := z;
+        assert !(bystander[z].valid & bystander[z].passes = ZONES - 1)
+          "zone refused for another zone's record is recorded within ZONES-1 handovers";
+        if FAIR_HANDOVER then
+          waiting[z] := true;
+        end;
+        if CHECK_BYSTANDER & !bystander[z].valid then
+          bystander[z].valid := true;
+          bystander[z].passes := 0;
         end;
       elsif reserved + need > RESERVATION_LIMIT then
         status := WindowFull;
@@ -522,13 +577,19 @@ begin
         assert !(refused.valid & refused.zone = z & settled())
           "recorded zone admitted within one retry once its set's earlier pages complete";
         if !refused.valid then
-          if bystander.valid & bystander.zone = z then
-            clearBystander();
-          end;
           recordRefusal(z);
         end;
       else
         status := Ok;
+      end;
+    end;
+
+    -- an append that can never be admitted moves the record and clears its zone's flag
+    if FAIR_HANDOVER & status = OverCapacity then
+      waiting[z] := false;
+      clearBystander(z);
+      if refused.valid & refused.zone = z then
+        releaseRecord(z);
       end;
     end;
 
@@ -541,17 +602,18 @@ begin
       word.wp := word.wp + n;
       word.state := (word.wp = ZONE_CAP ? Full : Open);
       reserved := reserved + need;
-      if bystander.valid & bystander.zone = z then
-        clearBystander();
+      if need > 0 then
+        clearBystander(z);
       end;
-      if refused.valid & refused.zone = z then
-        clearRefusal();
+      if refused.valid & refused.zone = z & (need > 0 | !FAIR_HANDOVER) then
+        releaseRecord(z);
       end;
     end;
   end;
 end;
 
 startstate
+var count: 0..ZONES;
 begin
   for z: Zone do
     emptyZone(z);
@@ -566,13 +628,24 @@ begin
     clearLine(line[w]);
   end;
   reserved := 0;
-  clearBystander();
   clearRefusal();
+  for z: Zone do
+    waiting[z] := false;
+    clearBystander(z);
+  end;
   for q: QueueIndex do
     clearEntry(queue[q]);
     clearPage(transit[q]);
   end;
   clearPage(fill);
+
+  -- With two zones the order cannot matter, so both places stay 0 and the
+  -- zones stay interchangeable, which halves the states.
+  count := 0;
+  for z: Zone do
+    place[z] := (ZONES > 2 ? count : 0);
+    count := count + 1;
+  end;
 end;
 
 -- host commands
@@ -600,11 +673,10 @@ ruleset z: Zone do
         clearLine(line[w]);
       end;
     end;
+    waiting[z] := false;
+    clearBystander(z);
     if refused.valid & refused.zone = z then
-      clearRefusal();
-    end;
-    if bystander.valid & bystander.zone = z then
-      clearBystander();
+      releaseRecord(z);
     end;
     settle(z);
   end;
@@ -614,11 +686,10 @@ ruleset z: Zone do
   ==>
   begin
     zone[z].state := Full;
+    waiting[z] := false;
+    clearBystander(z);
     if refused.valid & refused.zone = z then
-      clearRefusal();
-    end;
-    if bystander.valid & bystander.zone = z then
-      clearBystander();
+      releaseRecord(z);
     end;
   end;
 end;
@@ -627,7 +698,8 @@ end;
 
 ruleset z: Zone; b: Block; v: Way do
   rule "complete"
-    b < zone[z].wp & !programmed[z][b] & freeEntries() >= 2 & serves(v, z, b / PAGE_BLOCKS)
+    b < zone[z].wp & !programmed[z][b]
+    & (!MAP_CACHE | freeEntries() >= 2 & serves(v, z, b / PAGE_BLOCKS))
   ==>
   var p: PageIndex;
       e: ExtentIndex;
@@ -638,7 +710,7 @@ ruleset z: Zone; b: Block; v: Way do
     assert b >= zone[z].dp & !persisted(z, b) "completion of a persisted block";
 
     -- hit or victim, on the pins before this completion
-    if !holds(v, z, p) then
+    if MAP_CACHE & !holds(v, z, p) then
       assert victimClass(v) < NO_VICTIM "completion found no unpinned way";
       if line[v].valid & line[v].dirty then
         push(v);
@@ -668,7 +740,7 @@ ruleset z: Zone; b: Block; v: Way do
     settle(z);
 
     -- extent merge; a different base is counted and the cached one kept
-    if !line[v].extent[e].valid then
+    if MAP_CACHE & !line[v].extent[e].valid then
       line[v].extent[e].valid := true;
       line[v].extent[e].epoch := zone[z].epoch;
       line[v].dirty := true;
@@ -678,7 +750,7 @@ ruleset z: Zone; b: Block; v: Way do
 
     -- own page finished; a window no longer than a page lets dp pass no other page end
     assert zone[z].dp < (p + 2) * PAGE_BLOCKS "dp passed the end of a page it did not complete";
-    if oldDp < (p + 1) * PAGE_BLOCKS & zone[z].dp >= (p + 1) * PAGE_BLOCKS & line[v].dirty then
+    if MAP_CACHE & oldDp < (p + 1) * PAGE_BLOCKS & zone[z].dp >= (p + 1) * PAGE_BLOCKS & line[v].dirty then
       push(v);
     end;
   end;
@@ -829,8 +901,11 @@ begin
     clearLine(line[w]);
   end;
   reserved := 0;
-  clearBystander();
   clearRefusal();
+  for z: Zone do
+    waiting[z] := false;
+    clearBystander(z);
+  end;
   for q: QueueIndex do
     clearEntry(queue[q]);
     clearPage(transit[q]);
@@ -850,15 +925,20 @@ invariant "lookup answered mapped gives the current life's address"
   end end;
 
 invariant "lookup answered miss only when the back end holds the extent"
-  forall z: Zone do forall g: GroupIndex do
+  MAP_CACHE -> forall z: Zone do forall g: GroupIndex do
     g * EXTENT_BLOCKS < zone[z].dp -> missCorrect(z, g)
   end end;
 
 invariant "reservation count equals pages in flight"
   reserved = totalPages();
 
+invariant "zones wait only behind another zone's record"
+  forall z: Zone do
+    waiting[z] -> refused.valid & refused.zone != z
+  end;
+
 invariant "no dirty page lost"
-  forall z: Zone do forall g: GroupIndex do
+  MAP_CACHE -> forall z: Zone do forall g: GroupIndex do
     (exists i: 0..EXTENT_BLOCKS-1 do programmed[z][g * EXTENT_BLOCKS + i] end) -> held(z, g)
   end end;
 
