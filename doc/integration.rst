@@ -314,6 +314,9 @@ again with the slice's new views. For chip integration:
 * The top's own repair for the new views resized or added 10 cells.
 
 The change counts of release 1.1 are the sign-off's frozen-check figures of
-``zmc_slice_eco2`` and ``zmc_top_eco2``; the run record runs/eco_2.rst gives
+``zmc_slice_eco2`` and ``zmc_top_eco2``. For the slice they are 1,141 cells
+added, 14 removed, 141 resized, 56 moved and 7,550 nets rerouted (its
+SIGNOFF PASS run, runs/signoff_zmc_slice_eco2.txt); the top's run had not
+ended when this was written. the run record runs/eco_2.rst gives
 the flow's own counts (1,307 cells added, moved or resized in the slice and
 10,233 nets routed again, 10 cells in the top).

@@ -37,6 +37,27 @@ zmc_slice_eco,setup_slack_ns,0.030844
 zmc_slice_eco,synth_cells,21435
 zmc_slice_eco,timed_endpoints,20592
 zmc_slice_eco,wire_length_um,208952
+zmc_slice_eco2,bench_append_latency_cycles,8
+zmc_slice_eco2,bench_bystander_worst_other_pages,3
+zmc_slice_eco2,bench_bystander_worst_retries,4
+zmc_slice_eco2,bench_idle_end_ns,37318
+zmc_slice_eco2,bench_idle_start_ns,35578
+zmc_slice_eco2,bench_load_end_ns,5907
+zmc_slice_eco2,bench_load_start_ns,2425
+zmc_slice_eco2,bench_slice_ops_per_kcycle,500
+zmc_slice_eco2,bench_slice_ops_with_fills_per_kcycle,410
+zmc_slice_eco2,cell_area_um2,3894.04
+zmc_slice_eco2,core_area_um2,14249.4
+zmc_slice_eco2,die_area_um2,14772.9
+zmc_slice_eco2,excepted_endpoints,0
+zmc_slice_eco2,exceptions,2
+zmc_slice_eco2,hold_slack_ns,0.008972
+zmc_slice_eco2,period_ns,0.87
+zmc_slice_eco2,power_mw,60.0428
+zmc_slice_eco2,setup_slack_ns,0.01427
+zmc_slice_eco2,synth_cells,22025
+zmc_slice_eco2,timed_endpoints,21680
+zmc_slice_eco2,wire_length_um,240317
 zmc_top,bench_append_latency_cycles,8
 zmc_top,bench_idle_end_ns,37318
 zmc_top,bench_idle_start_ns,35578

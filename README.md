@@ -65,10 +65,14 @@ below; `signoff/pending` is empty.
 S3 (fair page reservations between the zones of a set) as a functional ECO
 on release 1.0's ECO databases, patched in `eco/fair_reservation.patch` and
 built by `make eco2` (runs/eco_2.rst). Its two configurations are
-`signoff/zmc_slice_eco2.toml` and `signoff/zmc_top_eco2.toml`. On the
-commit that adds this paragraph their sign-off runs had just started; a
-first run of the slice failed only the clock slew check, now fixed in the
-ECO stage. The new bench phase `test=bystander` fails on the 1.0 RTL and
+`signoff/zmc_slice_eco2.toml` and `signoff/zmc_top_eco2.toml`. The slice
+gives SIGNOFF PASS (29 passed; setup +14.3 ps, hold +9.0 ps, drop 0.872%;
+runs/signoff_zmc_slice_eco2.txt, on the layout of commit e9d210c's ECO
+stage built from the working tree of 5b2c524), with the frozen check's
+counts 1,141 cells added, 14 removed, 141 resized, 56 moved and 7,550 nets
+rerouted against release 1.0's ECO slice. The top's sign-off run was still
+going when this was written; a first run of the slice had failed only the
+clock slew check, fixed in the ECO stage. The new bench phase `test=bystander` fails on the 1.0 RTL and
 passes on the patched RTL, and the slice's sign-off passed its bench,
 coverage, rtl, equiv and frozen checks on the earlier ECO layout. Release
 1.0 is unchanged and still builds with `make signoff`.
