@@ -105,3 +105,43 @@ Four problems were met on the way
 Repair rounds aim 5 ps above zero, because repair sees the nets it changes
 without wires. An aim of 15 ps resized over 2,000 cells of the frozen slice
 in one round.
+
+Sign-off and checks on the final layouts
+----------------------------------------
+
+``signoff run signoff/zmc_slice_eco2.toml --record`` gave SIGNOFF PASS
+zmc_slice_eco2 (29 passed): setup +14.3 ps, hold +9.0 ps, drop 0.872%, and
+the frozen check's counts against release 1.0's ECO slice of 1,141 cells
+added, 14 removed, 141 resized, 56 moved and 7,550 nets rerouted
+(runs/signoff_zmc_slice_eco2.txt).
+
+The project's scripts on the same slice and the re-timed top, run as
+``make -k eco2-banned-cells eco2-placed-instances eco2-slvt eco2-floorplan
+eco2-scan-slice eco2-scan-top eco2-gate-resets eco2-four-state
+eco2-flat-timing``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - banned cells of the kit update
+     - 0 in the slice and in the top
+   * - SLVT share
+     - slice 5.4%, top 8.3%
+   * - placed instances
+     - 27,736 a slice, 58,843 top, 280,731 in all
+   * - floorplan checks
+     - slice 73 items and top 33 items pass; slice utilization 64.5%
+       against the ECO ceiling of 70% (floorplan target 62%)
+   * - scan shift
+     - SCAN PASS through 8 slice chains and 17 top chains
+   * - four-state run of the patched RTL
+     - FOUR-STATE PASS
+   * - gate-level resets, random and all-ones starts
+     - resets, reset_cases, random_2, random_3 and bystander pass from both
+   * - flat timing across the levels
+     - still running when this record was written
+
+The top's sign-off, the power and drop-sum checks (which need both
+sign-off runs) and flat timing were not finished in this session.

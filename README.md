@@ -70,8 +70,14 @@ gives SIGNOFF PASS (29 passed; setup +14.3 ps, hold +9.0 ps, drop 0.872%;
 runs/signoff_zmc_slice_eco2.txt, on the layout of commit e9d210c's ECO
 stage built from the working tree of 5b2c524), with the frozen check's
 counts 1,141 cells added, 14 removed, 141 resized, 56 moved and 7,550 nets
-rerouted against release 1.0's ECO slice. The top's sign-off run was still
-going when this was written; a first run of the slice had failed only the
+rerouted against release 1.0's ECO slice. On the same layouts the project's
+scripts passed: banned cells 0 at both levels, SLVT 5.4% (slice) and 8.3%
+(top), placed instances 27,736 a slice and 280,731 in all, floorplan checks
+of both levels (73 and 33 items, slice utilization 64.5% under the ECO
+ceiling), scan shift through 8 slice and 17 top chains, four-state on the
+patched RTL, and gate-level resets with the new phase from random and
+all-ones starts on both new netlists (runs/eco_2.rst). Flat timing across the levels and the top's sign-off run were
+still going when this was written; a first run of the slice had failed only the
 clock slew check, fixed in the ECO stage. The new bench phase `test=bystander` fails on the 1.0 RTL and
 passes on the patched RTL, and the slice's sign-off passed its bench,
 coverage, rtl, equiv and frozen checks on the earlier ECO layout. Release
@@ -126,11 +132,11 @@ runs/eco_1.rst (the ECO) and runs/top_route_3.rst (the top's layout).
 - Release 1.0: a zone refused because another zone of its set holds the
   refused-zone record is never recorded itself and can be refused without
   bound (design review, row S3; erratum in the specification). Release 1.1
-  fixes it and is not yet signed off: its two sign-off runs, the project's
-  scripts on its layouts (flat timing, scan shift, four-state, gate-level
-  resets, power and drop), the clean `make signoff` of all six
+  fixes it and is not yet signed off: the slice passes, the top's sign-off
+  run, flat timing, power and drop sum on the 1.1 layouts, the clean
+  `make signoff` of all six
   configurations and the release runs are still to be done.
-- Release 1.1's slice is at 65.1% utilization after the ECO, above the
+- Release 1.1's slice is at 64.5% utilization after the ECO, above the
   floorplan's 62% target; the ECO's floorplan check holds it to the 70%
   placement density instead, and the outline is the frozen one.
 - Release 1.1 review row V2: no bench check reaches a recorded zone refused
