@@ -100,3 +100,26 @@ zmc_top_eco,setup_slack_ns,0.024248
 zmc_top_eco,synth_cells,23978
 zmc_top_eco,timed_endpoints,42726
 zmc_top_eco,wire_length_um,757891
+zmc_top_eco2,bench_append_latency_cycles,8
+zmc_top_eco2,bench_bystander_worst_other_pages,3
+zmc_top_eco2,bench_bystander_worst_retries,4
+zmc_top_eco2,bench_idle_end_ns,37318
+zmc_top_eco2,bench_idle_start_ns,35578
+zmc_top_eco2,bench_load_end_ns,5907
+zmc_top_eco2,bench_load_start_ns,2425
+zmc_top_eco2,bench_slice_ops_per_kcycle,500
+zmc_top_eco2,bench_slice_ops_with_fills_per_kcycle,410
+zmc_top_eco2,cell_area_um2,6343.73
+zmc_top_eco2,core_area_um2,177060
+zmc_top_eco2,die_area_um2,178993
+zmc_top_eco2,die_aspect,2
+zmc_top_eco2,excepted_endpoints,8
+zmc_top_eco2,exceptions,8
+zmc_top_eco2,hold_slack_ns,0.01328
+zmc_top_eco2,max_delays_ns,2.61
+zmc_top_eco2,period_ns,0.87
+zmc_top_eco2,power_mw,489.014
+zmc_top_eco2,setup_slack_ns,0.024248
+zmc_top_eco2,synth_cells,23978
+zmc_top_eco2,timed_endpoints,42726
+zmc_top_eco2,wire_length_um,757899

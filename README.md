@@ -76,8 +76,9 @@ scripts passed: banned cells 0 at both levels, SLVT 5.4% (slice) and 8.3%
 of both levels (73 and 33 items, slice utilization 64.5% under the ECO
 ceiling), scan shift through 8 slice and 17 top chains, four-state on the
 patched RTL, and gate-level resets with the new phase from random and
-all-ones starts on both new netlists (runs/eco_2.rst). Flat timing across the levels and the top's sign-off run were
-still going when this was written; a first run of the slice had failed only the
+all-ones starts on both new netlists (runs/eco_2.rst). Flat timing across the levels passed (func +4.1/+9.0 ps, shift
++627.6/+14.5 ps), and the top gives SIGNOFF PASS zmc_top_eco2 (30 passed,
+runs/signoff_zmc_top_eco2.txt); a first run of the slice had failed only the
 clock slew check, fixed in the ECO stage. The new bench phase `test=bystander` fails on the 1.0 RTL and
 passes on the patched RTL, and the slice's sign-off passed its bench,
 coverage, rtl, equiv and frozen checks on the earlier ECO layout. Release
@@ -132,8 +133,8 @@ runs/eco_1.rst (the ECO) and runs/top_route_3.rst (the top's layout).
 - Release 1.0: a zone refused because another zone of its set holds the
   refused-zone record is never recorded itself and can be refused without
   bound (design review, row S3; erratum in the specification). Release 1.1
-  fixes it and is not yet signed off: the slice passes, the top's sign-off
-  run, flat timing, power and drop sum on the 1.1 layouts, the clean
+  fixes it: both 1.1 configurations give SIGNOFF PASS, while the own power
+  and drop-sum scripts on the 1.1 layouts, the clean
   `make signoff` of all six
   configurations and the release runs are still to be done.
 - Release 1.1's slice is at 64.5% utilization after the ECO, above the
