@@ -173,8 +173,17 @@ release: $(addprefix release-,$(LEVELS) $(ECO_LEVELS) $(ECO2_LEVELS))
 release-zmc_top: release-zmc_slice
 release-zmc_top_eco: release-zmc_slice_eco
 
-release-%: $$(FINAL_$$*) FORCE
+release-%: release-reports-% $$(FINAL_$$*) FORCE
 	signoff run signoff/$*.toml --release --out $(BUILD)/signoff_release/$* -j $(SIGNOFF_CORES)
+
+# A top's configuration takes its slice's power, drop and levels from the
+# slice's sign-off report (a `report =` line), which only `make signoff`
+# writes; without it the top's release run fails those checks after an hour.
+# This stops first, before anything is built.
+release-reports-%: FORCE
+	@for f in $$(sed -n 's/^report *= *"\(.*\)"$$/\1/p' signoff/$*.toml); do \
+	  test -s $$f || { echo "release-$*: no $$f, which signoff/$*.toml reads; run make signoff first"; exit 1; }; \
+	done
 
 FORCE:
 
