@@ -220,7 +220,9 @@ are named by their plusargs, directed cases by their names in
        reset or finished, or has a command answered with status 1 or 3. A
        refused zone is recorded within three hand-overs. The hand-over is
        worked out in S2, since in S1 it left the slice 62 ps short after the
-       ECO. Release 1.0's behaviour is an erratum of that release.
+       ECO. Release 1.0's behaviour is an erratum of that release. Closed in
+       release 1.1, whose six configurations give SIGNOFF PASS under the
+       release bars (runs/release_1_1.rst).
      - ``test=bystander`` (the bystander pattern in one set of every slice
        with the bound checked, a directed sequence of every status, status 1
        and 3 releases, the bypass through lookups and completions), fails on

@@ -47,10 +47,11 @@ within 2% (runs/release_1.rst). Release 1.0 is the commit that records
 these runs; it rests on clean run 2 of 20f7640, and no file that the runs
 read differs from 20f7640 except `runs/signoff.csv`.
 
-Release 1.0's clean build needs the fix of the ECO's flow copy under
-`make -j` (a grouped target since 3556b60): without it two copies of the
-patch step collided and the ECO was left out (runs/release_1_0_clean_build.rst).
-Clean run 3 built release 1.0's four configurations with the fix.
+Release 1.0's own commit needs the fix of the ECO's flow copy to build
+cleanly under `make -j` (a grouped target since 3556b60): without it two
+copies of the patch step collided and the ECO was left out
+(runs/release_1_0_clean_build.rst). Release 1.1 carries the fix, and clean
+run 3 built release 1.0's four configurations with it.
 
 The DRC fault of the first clean run (M4.S.2 inside every slice) is
 closed: it came from the slice's power grid, whose via onto a macro's
@@ -58,12 +59,9 @@ supply bar stood 37 nm from signal wires ending on the macro's pins. The
 grid step now keeps supply vias 0.15 um from a macro's pin stubs, and the
 floorplan check holds every macro to it.
 
-`.ci/run` in a fresh clone of 2d04cdd with an empty HOME passed all 20
-steps of `make ci` (1420 s); the commits after it touch only the sign-off
-order, the power runs' prerequisites, the release target, the GDS writer
-and documents, none of which a CI step uses. A second local run on 8dc96a9
-was stopped during `signoff-ci` to keep memory for the release runs, so
-the landing's own CI is the check of the last commit. The RTL
+`.ci/run` in a fresh clone of a3a172e with an empty HOME passed all 20
+steps of `make ci` (1516 s); the commits after it change only the release
+target's guard and documents, which no CI step uses. The RTL
 is frozen (runs/rtl_freeze.rst). What is open is listed under "Open items"
 below; `signoff/pending` is empty.
 
@@ -78,10 +76,17 @@ with 30 passed (setup +24.2 ps, hold +13.3 ps, drop 1.703%; drop sum 2.575%). Th
 by the sign-off's frozen check) and 10 cells to the top (26 nets). The new
 bench phase `test=bystander` fails on the 1.0 RTL and passes on the patched
 RTL and on both 1.1 netlists from random and all-ones starts.
-The release runs of the three slice configurations passed (runs/release_1_1.rst);
-so did that of `zmc_top_eco2` (31 passed), with every recorded figure
-within 2%. Those of the 1.0 tops are not run yet, so release 1.1 is not
-recorded.
+`signoff run --release` then passed on all six configurations, with
+`runs/signoff.csv` as committed: SIGNOFF PASS zmc_slice (29 passed),
+zmc_slice_eco (30), zmc_slice_eco2 (30), zmc_top (30), zmc_top_eco (31) and
+zmc_top_eco2 (31), nothing open, every recorded figure within 2%
+(runs/release_1_1.rst). Release 1.1 is the commit that records these runs.
+It rests on clean run 3 of 699ef01: four release runs read that run's build,
+and the two 1.0 tops' ran on a rebuild in a fresh clone of a3a172e, whose
+sign-off inputs equal 699ef01's, after a first attempt on that rebuild
+failed for want of the slices' sign-off reports (recorded there, and now
+caught by the release target before it builds anything). Review row S3 is
+closed by this release.
 
 ## Targets and results
 
@@ -132,17 +137,17 @@ runs/eco_1.rst (the ECO) and runs/top_route_3.rst (the top's layout).
 
 ## Open items
 
-- Release 1.0: a zone refused because another zone of its set holds the
-  refused-zone record is never recorded itself and can be refused without
-  bound (design review, row S3; erratum in the specification). Release 1.1
-  fixes it: both 1.1 configurations give SIGNOFF PASS and every script
-  passes on the 1.1 layouts. In clean run 3 the slices' sign-offs and every
-  script passed, and `zmc_top_eco2` gave SIGNOFF PASS; the 1.0 ECO top's
-  run was killed (below) and passed when run again, and the tops' release
-  runs are still to be done, so release 1.1 is not recorded.
-- Clean run 3's `zmc_top_eco` run was killed inside the make by the
-  out-of-memory handler, with a release run of a slice beside the make; a
-  clean run needs the machine to itself (at most two top sign-offs at once).
+- Release 1.0 keeps its erratum: a zone refused because another zone of
+  its set holds the refused-zone record is never recorded itself and can be
+  refused without bound (design review, row S3; erratum in the
+  specification). Release 1.1 fixes it and is released.
+- No single clean `make signoff` has yet signed off all six configurations:
+  clean run 3's `zmc_top_eco` run was killed inside the make by the
+  out-of-memory handler, with a release run of a slice beside the make, and
+  passed when run again on the same build. A clean run needs the machine to
+  itself: two top release runs alone took 39.5 GB of its 47 GB
+  (runs/release_1_1.rst), so at most two top sign-offs fit at once. The next
+  clean run should show all six in one make.
 - Release 1.1's slice is at 64.5% utilization after the ECO, above the
   floorplan's 62% target; the ECO's floorplan check holds it to the 70%
   placement density instead, and the outline is the frozen one.
