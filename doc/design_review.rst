@@ -243,7 +243,9 @@ are named by their plusargs, directed cases by their names in
        waiting flag as a finish does. The host's obligation names the events
        that end a record.
      - ``test=bystander`` set 50 (status 1 and 3 on the recorded zone and on
-       waiting zones), Python model test ``test_reservation_given_up``
+       waiting zones), Python model test ``test_reservation_given_up``,
+       model run ``protocol_no_overcap_release`` (fails with the release
+       taken out)
    * - V2
      - The bound said a recorded zone's retry is admitted once the other
        zones' pages complete, but its own window (status 6 at step 8) or

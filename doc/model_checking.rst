@@ -334,7 +334,11 @@ fifth with the machine's load. A clean ``make model`` took 25 minutes. The
 pipeline run is the nearest to the limit, with 235 s of checking. If it passes
 five minutes, lookups are the first thing to leave out, as the run with
 credits checked at capture does. The case column names the review case of the
-ZMC design review that a run covers.
+ZMC design review that a run covers. The row of
+``protocol_no_overcap_release`` comes from its first run, beside two sign-off
+runs. A clean ``make model`` of all 24 runs after it was added took 21
+minutes with the machine otherwise idle, and every run ended as expected
+with the state count the table gives.
 
 .. list-table::
    :header-rows: 1
@@ -467,6 +471,14 @@ ZMC design review that a run covers.
      - fails
      - 90,943
      - 10
+     - 33
+   * - ``protocol_no_overcap_release``
+     - ``OVERCAP_RELEASE`` off
+     - S3, V1
+     - "no zone refused for the record of a zone answered over capacity"
+     - fails
+     - 34,323
+     - 9
      - 33
    * - ``protocol_pin_when_idle``
      - ``PIN_IN_FLIGHT_ONLY`` off
@@ -618,8 +630,13 @@ specification or the ZMC interface should be stated there.
   recorded zone that asks for more blocks than its capacity leaves. The
   bounds hold without that step too, because they are stated on refusals and
   the model never obliges the recorded zone to retry. What it prevents, a
-  set blocked by a recorded zone whose host only sends such commands, is
-  outside what the models check.
+  set blocked by a recorded zone whose host only sends such commands, the
+  message model checks as a safety property: no zone is refused for the
+  record of a zone that has had a command answered over capacity since it
+  was recorded. Without the step that fails
+  (``protocol_no_overcap_release``). Status 3 is not a separate command in
+  the models (writes take the append's path), so only status 1 is checked
+  this way; the bench covers both.
 * A zone recorded by a handover waits for the pages in flight just after the
   operation that hands the record on, which include the new pages of a
   zone admitted in that operation.
@@ -778,6 +795,26 @@ Handover in fixed set order (``protocol_three_zones_fixed_order``)
   6, A's retry is admitted and hands the record to B (count 4), and B's retry
   gets 6 until a page frees. In fixed order the reset of B records A, whose
   retry is then admitted.
+
+Record kept after status 1 (``protocol_no_overcap_release``)
+  In the model, with a limit of two pages and zones of eight blocks, B takes
+  both pages of the set and A's append of one block is refused and recorded.
+  B completes all seven of its blocks, so the set holds no page, and B's
+  append of one block, which needs a new page, is refused for A's record and
+  B waits. A is reset, which hands the record to B. B appends two blocks at
+  block 7 of its eight and is answered over capacity (status 1). With the
+  step taken out B keeps the record, and A's append of one block is refused
+  for it although the set holds no page and B may never send a command that
+  can be admitted. Under release 1.1 the status 1 answer clears B's record,
+  since no zone waits, and A's append is admitted.
+
+  At full size, in set 50 of every slice of the bench's ``bystander`` run
+  (zones of 300 blocks there): W2 is recorded, appends 64 blocks and gets
+  status 1, W1 completes its blocks up to 257 and its append of one block,
+  which needs a new page, must be admitted. Before that, the same set checks
+  that status 1 of a recorded W2 hands the record to a waiting W3 and that
+  status 1 or 3 of a waiting zone clears its flag, so that the next handover
+  passes it by.
 
 Page pinned with nothing in flight (``protocol_pin_when_idle``)
   In the model, zone A persists its only block, so ``dp == wp == 1``. Zone B

@@ -97,6 +97,14 @@ model_protocol_three_zones_fixed_order.edits := CHECK_BYSTANDER=true ZONES=3 MAP
 model_protocol_three_zones_fixed_order.expect := zone refused for another zone's record is recorded within ZONES-1 handovers
 model_protocol_three_zones_fixed_order.threads := 1
 
+# S3 and V1: a recorded zone answered over capacity keeps the record, and the
+# set's other zones are refused for a zone whose host may send nothing that
+# can be admitted
+model_protocol_no_overcap_release.source := model/zmc_protocol.m
+model_protocol_no_overcap_release.edits := OVERCAP_RELEASE=false
+model_protocol_no_overcap_release.expect := no zone refused for the record of a zone answered over capacity
+model_protocol_no_overcap_release.threads := 1
+
 model_protocol_pin_when_idle.source := model/zmc_protocol.m
 model_protocol_pin_when_idle.edits := PIN_IN_FLIGHT_ONLY=false
 model_protocol_pin_when_idle.expect := completion found no unpinned way
@@ -145,7 +153,7 @@ model_runs := protocol_set protocol_lives pipeline protocol_bystander protocol_t
   protocol_merge_always protocol_header_replace protocol_header_merge protocol_header_only \
   protocol_generation_wrap protocol_no_flush_ack protocol_no_refused_record \
   protocol_bystander_1_0 protocol_three_zones_1_0 protocol_three_zones_fixed_order \
-  protocol_pin_when_idle pipeline_odd_spacing pipeline_odd_spacing_lba \
+  protocol_no_overcap_release   protocol_pin_when_idle pipeline_odd_spacing pipeline_odd_spacing_lba \
   pipeline_credits_at_capture pipeline_one_completion_credit \
   pipeline_page_credit_in_s1 pipeline_no_refused_record pipeline_waiting_no_bypass
 

@@ -15,6 +15,10 @@ const
   -- on to the zones refused for it. Off gives release 1.0.
   FAIR_HANDOVER: true;
 
+  -- a command that can never be admitted (status 1) passes the record on;
+  -- off keeps the record with a zone whose host may send nothing else
+  OVERCAP_RELEASE: true;
+
   -- handover to the next waiting zone after the recorded one, off meaning
   -- the waiting zone first in set order
   CYCLIC_HANDOVER: true;
@@ -122,6 +126,9 @@ type
     valid: boolean;
     zone: Zone;
     until: array[Zone] of Pointer;
+    -- the recorded zone has had a command answered over capacity since it
+    -- was recorded, so the host may never send it one that can be admitted
+    overcap: boolean;
   end;
 
   -- A zone refused for the record of another, and how often the record has
@@ -460,6 +467,7 @@ begin
   refused.valid := false;
   undefine refused.zone;
   undefine refused.until;
+  undefine refused.overcap;
 end;
 
 -- pages of zone y held at the refusal are complete once y is idle or dp has passed them
@@ -482,6 +490,7 @@ begin
   clearBystander(z);
   refused.valid := true;
   refused.zone := z;
+  refused.overcap := false;
   for y: Zone do
     if y != z & pages(zone[y].dp, zone[y].wp) > 0 then
       refused.until[y] := ((zone[y].wp - 1) / PAGE_BLOCKS + 1) * PAGE_BLOCKS;
@@ -562,6 +571,8 @@ begin
       need := pages(word.dp, word.wp + n) - pages(word.dp, word.wp);
       if REFUSED_RECORD & need > 0 & refused.valid & refused.zone != z then
         status := WindowFull;
+        assert !refused.overcap
+          "no zone refused for the record of a zone answered over capacity";
         assert !(bystander[z].valid & bystander[z].passes = ZONES - 1)
           "zone refused for another zone's record is recorded within ZONES-1 handovers";
         if FAIR_HANDOVER then
@@ -589,7 +600,11 @@ begin
       waiting[z] := false;
       clearBystander(z);
       if refused.valid & refused.zone = z then
-        releaseRecord(z);
+        if OVERCAP_RELEASE then
+          releaseRecord(z);
+        else
+          refused.overcap := true;
+        end;
       end;
     end;
 

@@ -61,7 +61,8 @@ floorplan check holds every macro to it.
 
 `.ci/run` in a fresh clone of a3a172e with an empty HOME passed all 20
 steps of `make ci` (1516 s); the commits after it change only the release
-target's guard and documents, which no CI step uses. The RTL
+target's guard, the Murphi model (which `make model` runs, outside CI) and
+documents. The RTL
 is frozen (runs/rtl_freeze.rst). What is open is listed under "Open items"
 below; `signoff/pending` is empty.
 
@@ -181,7 +182,7 @@ databases, shifts every scan chain and counts the SLVT share.
 | target | what it does |
 |---|---|
 | `make bench` | every bench run in Verilator, with the FIGURE lines |
-| `make model` | the two Murphi models (outside CI, about 17 minutes) |
+| `make model` | the two Murphi models (outside CI, about 21 minutes) |
 | `make synth-slice synth-top` | synthesis of each level |
 | `make slice-route top-route` | each level to its routed database |
 | `make slice-gds top-gds` | the merged GDS of each level |
