@@ -59,10 +59,8 @@ supply bar stood 37 nm from signal wires ending on the macro's pins. The
 grid step now keeps supply vias 0.15 um from a macro's pin stubs, and the
 floorplan check holds every macro to it.
 
-`.ci/run` in a fresh clone of a3a172e with an empty HOME passed all 20
-steps of `make ci` (1516 s); the commits after it change only the release
-target's guard, the Murphi model (which `make model` runs, outside CI) and
-documents. The RTL
+`.ci/run` in a fresh clone of a00eb05 with an empty HOME passed all 20
+steps of `make ci` (1415 s); the commits after it change only documents. The RTL
 is frozen (runs/rtl_freeze.rst). What is open is listed under "Open items"
 below; `signoff/pending` is empty.
 
@@ -156,6 +154,9 @@ runs/eco_1.rst (the ECO) and runs/top_route_3.rst (the top's layout).
   at its own window. The issue-order monitor of the bench's bypass case
   reads RTL signals, so the gate-level and sign-off runs check the statuses
   but not that the operations were consecutive.
+- The Murphi models have no separate write command, so status 3 is checked
+  only by the bench (set 50 of `test=bystander`); status 1 has its model
+  run, `protocol_no_overcap_release`.
 - The sign-off figures that involve a macro rest on its typical-only
   Liberty and are estimates.
 - DRC is sampled: the top's run checks 360 of its 1800 windows of 10 um and
