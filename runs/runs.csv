@@ -44,3 +44,9 @@ signoff_clean_3_slice_eco,2026-12-23,699ef01,zmc_slice,ECO sign-off PASS,30.8,0.
 signoff_clean_3_slice_eco2,2026-12-23,699ef01,zmc_slice,1.1 ECO sign-off PASS,14.3,0.0,9.0,0,0,3894.0,26303
 signoff_clean_3_top_eco2,2026-12-23,699ef01,zmc_top,1.1 ECO sign-off PASS,24.2,0.0,13.3,0,0,6343.7,45962
 signoff_clean_3_top_eco,2026-12-23,699ef01,zmc_top,ECO sign-off PASS (run again),24.2,0.0,13.3,0,0,6343.0,45952
+signoff_clean_4_slice,2026-12-24,a183017,zmc_slice,sign-off PASS,33.8,0.0,6.9,0,0,3711.3,25170
+signoff_clean_4_top,2026-12-24,a183017,zmc_top,sign-off PASS,29.8,0.0,9.7,0,0,6328.6,45764
+signoff_clean_4_slice_eco,2026-12-24,a183017,zmc_slice,ECO sign-off PASS,30.8,0.0,7.7,0,0,3711.8,25176
+signoff_clean_4_top_eco,2026-12-24,a183017,zmc_top,ECO sign-off PASS,24.2,0.0,13.3,0,0,6343.0,45952
+signoff_clean_4_slice_eco2,2026-12-24,a183017,zmc_slice,1.1 ECO sign-off PASS,14.3,0.0,9.0,0,0,3894.0,26303
+signoff_clean_4_top_eco2,2026-12-24,a183017,zmc_top,1.1 ECO sign-off PASS,24.2,0.0,13.3,0,0,6343.7,45962

@@ -13,16 +13,16 @@ spine with the distributor, the mergers and the AXI4-Lite register block.
 
 ## Status
 
-Figures below come from clean run 3 (runs/signoff_clean_3.rst): one
-`make -j 3 -k signoff SIGNOFF_CORES=6` of commit 699ef01 in a fresh clone
-with an empty build folder. It rebuilt both levels to GDS, took them through
-the kit-update ECO and release 1.1's functional ECO, and ran the sign-off of
-all six configurations and every script of the project, in 4 h 47 min.
-Five configurations gave SIGNOFF PASS inside the make and every script
-passed; the sixth, `zmc_top_eco`, was killed there by the machine's
-out-of-memory handler and gave SIGNOFF PASS (30 passed) with the same command
-on the same build right after (runs/signoff_clean_3.rst). Every finished sign-off excerpt equals the one
-committed under `runs/`. The top's picture is of the routed
+Figures below come from clean run 4 (runs/signoff_clean_4.rst): one
+`make -j 3 -k signoff SIGNOFF_CORES=6` of commit a183017 in a fresh clone
+with an empty build folder and the machine to itself. It rebuilt both levels
+to GDS, took them through the kit-update ECO and release 1.1's functional
+ECO, and ran the sign-off of all six configurations and every script of the
+project, in 4 h 31 min. All six configurations gave SIGNOFF PASS inside the
+one make and every script passed (make exit 0). Every sign-off excerpt
+equals the one committed under `runs/`, and the figures equal those of clean
+run 3 (runs/signoff_clean_3.rst, of 699ef01), on which the release 1.1 runs
+rest. The top's picture is of the routed
 top of 1dce22a, which these runs rebuilt unchanged; the slice's picture below
 is release 1.1's.
 
@@ -68,7 +68,7 @@ below; `signoff/pending` is empty.
 between the zones of a set) as a functional ECO on release 1.0's ECO
 databases, patched in `eco/fair_reservation.patch` and built by `make eco2`
 (runs/eco_2.rst). Its configurations `signoff/zmc_slice_eco2.toml` and
-`signoff/zmc_top_eco2.toml` give SIGNOFF PASS in clean run 3: the slice
+`signoff/zmc_top_eco2.toml` give SIGNOFF PASS in clean runs 3 and 4: the slice
 with 29 passed (setup +14.3 ps, hold +9.0 ps, drop 0.872%), the top
 with 30 passed (setup +24.2 ps, hold +13.3 ps, drop 1.703%; drop sum 2.575%). The ECO added 272 flops and 833 gates to the slice
 (1,141 cells added, 14 removed, 141 resized, 56 moved, 7,550 nets rerouted
@@ -131,7 +131,7 @@ release 1.1 against release 1.0's ECO layouts):
 | 1.1 fair reservations | `zmc_slice` | 1,141 | 14 | 141 | 56 | 7,550 |
 | 1.1 fair reservations | `zmc_top` | 10 | 0 | 0 | 0 | 26 |
 
-The run records are runs/signoff_clean_2.rst (the clean run; runs/signoff_clean_1.rst was the first, with the DRC fault),
+The run records are runs/signoff_clean_4.rst (the latest clean run, all six configurations in one make), runs/signoff_clean_2.rst (the 1.0 clean run; runs/signoff_clean_1.rst was the first, with the DRC fault),
 runs/eco_1.rst (the ECO) and runs/top_route_3.rst (the top's layout).
 
 ## Open items
@@ -140,13 +140,6 @@ runs/eco_1.rst (the ECO) and runs/top_route_3.rst (the top's layout).
   its set holds the refused-zone record is never recorded itself and can be
   refused without bound (design review, row S3; erratum in the
   specification). Release 1.1 fixes it and is released.
-- No single clean `make signoff` has yet signed off all six configurations:
-  clean run 3's `zmc_top_eco` run was killed inside the make by the
-  out-of-memory handler, with a release run of a slice beside the make, and
-  passed when run again on the same build. A clean run needs the machine to
-  itself: two top release runs alone took 39.5 GB of its 47 GB
-  (runs/release_1_1.rst), so at most two top sign-offs fit at once. The next
-  clean run should show all six in one make.
 - Release 1.1's slice is at 64.5% utilization after the ECO, above the
   floorplan's 62% target; the ECO's floorplan check holds it to the 70%
   placement density instead, and the outline is the frozen one.
