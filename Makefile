@@ -40,6 +40,7 @@ include tools/tools.mk
 -include eco/eco.mk
 -include eco/release_1_1.mk
 -include eco/eco2.mk
+-include eco/eco3.mk
 
 # Defaults that the flow's fragment may override
 SYNTH_SDC_zmc_slice ?= constraints/zmc_slice_func.sdc
@@ -156,10 +157,12 @@ ci:
 # their levels and checks. The level runs come first, so that with make -j 3
 # the three runs of one level go side by side. At most two top runs share the
 # machine, since three together need more memory than it has.
-signoff: $(addprefix signoff-,$(LEVELS) $(ECO_LEVELS) $(ECO2_LEVELS)) $(SIGNOFF_SCRIPTS) $(ECO_SCRIPTS) $(ECO2_SCRIPTS)
+signoff: $(addprefix signoff-,$(LEVELS) $(ECO_LEVELS) $(ECO2_LEVELS) $(ECO3_LEVELS)) \
+  $(SIGNOFF_SCRIPTS) $(ECO_SCRIPTS) $(ECO2_SCRIPTS) $(ECO3_SCRIPTS)
 
 signoff-zmc_top: signoff-zmc_slice
 signoff-zmc_top_eco2: | signoff-zmc_top
+signoff-zmc_top_eco3: | signoff-zmc_top_eco
 
 signoff-%: $$(FINAL_$$*) FORCE
 	signoff run signoff/$*.toml --out $(BUILD)/signoff/$* -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
@@ -168,7 +171,7 @@ signoff-%: $$(FINAL_$$*) FORCE
 # open and compare the main figures with runs/signoff.csv, so the record is
 # written by an earlier run (make signoff SIGNOFF_RECORD=--record).
 .PHONY: release
-release: $(addprefix release-,$(LEVELS) $(ECO_LEVELS) $(ECO2_LEVELS))
+release: $(addprefix release-,$(LEVELS) $(ECO_LEVELS) $(ECO2_LEVELS) $(ECO3_LEVELS))
 
 release-zmc_top: release-zmc_slice
 release-zmc_top_eco: release-zmc_slice_eco
