@@ -162,7 +162,11 @@ signoff: $(addprefix signoff-,$(LEVELS) $(ECO_LEVELS) $(ECO2_LEVELS) $(ECO3_LEVE
 
 signoff-zmc_top: signoff-zmc_slice
 signoff-zmc_top_eco2: | signoff-zmc_top
+# Only in the whole sign-off: an order-only prerequisite is still built, and
+# would add the 1.0 runs to a run of release 1.2 alone.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 signoff-zmc_top_eco3: | signoff-zmc_top_eco
+endif
 
 signoff-%: $$(FINAL_$$*) FORCE
 	signoff run signoff/$*.toml --out $(BUILD)/signoff/$* -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)

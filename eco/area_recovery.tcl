@@ -122,14 +122,16 @@ foreach cell $hold_cells {
         }
     }
 }
+set cells_before [llength [$block getInsts]]
 remove_buffers $hold_cells
+set hold_removed [expr {$cells_before - [llength [$block getInsts]]}]
 foreach name [lsort -unique $hold_nets] {
     set net [$block findNet $name]
     if {$net ne "NULL"} {
         dict set touched $name $net
     }
 }
-puts "eco: [llength $hold_cells] hold cells removed, [dict size $touched] nets left to route again"
+puts "eco: $hold_removed of [llength $hold_cells] hold cells removed, the others on kept paths, [dict size $touched] nets left to route again"
 note_area "hold cells removed"
 
 # Smaller drives where slack is to spare; the repair keeps 10 ps in hand on
@@ -295,7 +297,7 @@ report_checks -scenes fast -path_delay min -group_path_count 10 -endpoint_path_c
 
 set final_area [cell_area]
 set summary [open $eco_dir/reports/route_summary.txt w]
-puts $summary "hold_cells_removed [llength $hold_cells]"
+puts $summary "hold_cells_removed $hold_removed"
 puts $summary "cells_removed $removed_cells"
 puts $summary "changed_cells $changed_cells"
 puts $summary "rerouted_nets [dict size $rerouted]"
