@@ -216,7 +216,8 @@ Hand-off views
 ``make handoff`` builds every view from a clean checkout into
 ``build/handoff``, one folder a release and level: ``pre_update/zmc_slice``,
 ``pre_update/zmc_top``, ``eco/zmc_slice`` and ``eco/zmc_top`` for release 1.0,
-and ``release_1_1/zmc_slice`` and ``release_1_1/zmc_top`` for release 1.1. The file names
+``release_1_1/zmc_slice`` and ``release_1_1/zmc_top`` for release 1.1, and
+``release_1_2/zmc_slice`` and ``release_1_2/zmc_top`` for release 1.2. The file names
 are the same in each, and each folder has a ``MANIFEST.txt`` with the sums.
 ``pre_update`` is the layout signed off under the installed kit. ``eco`` is
 the same layout after the kit-update ECO (ZMC specification, Kit update),
@@ -330,3 +331,33 @@ timing across the levels went from +18.5 to +4.1 ps setup (func) with hold
 +9.0 ps (+8.2 before); shift gives +627.6 ps setup and +14.5 ps hold. The
 worst flat setup path is inside a slice; the paths across the slice's edge
 keep 57.9 ps or more.
+
+
+Release 1.2
+-----------
+
+Release 1.2 recovers area in the slice after release 1.1's functional ECO.
+The function, RTL, constraints, outline, pins, pin order and macros are those
+of release 1.1, and the slice's abstract is byte for byte the frozen one. Only
+cell sizes and buffers changed: 980 hold cells came out, 3,916 cells took a
+smaller drive or a higher Vt (1,929 of them now have a fractional drive, which
+the kit update allows for logic gates but not for buffers and inverters), and
+hold was repaired again with 580 new hold cells. The top was timed again with
+the slice's new views and changed 8 cells. For chip integration:
+
+* The timing views, netlists, SPEF and GDS of both levels are issued again in
+  ``build/handoff/release_1_2``. Port budgets and constraints are unchanged.
+* Scan chains keep release 1.1's order and lengths; the slice's chain report
+  is still ``build/zmc_slice_eco2/reports/scan_chains.txt``.
+* The slice's output paths to the spine have less slack than in release 1.1,
+  because repair gave away what they had to spare against the slice's output
+  budgets. Flat timing across the levels still meets them by +21.4 ps (func),
+  against +57.9 ps before. The worst flat paths are inside the slices, at
+  +6.1 ps setup and +8.1 ps hold in func (+4.1 and +9.0 ps in release 1.1).
+* Cell power falls a little: a slice's leakage goes from 1.312 to 1.308 mW and
+  its full-load power, macros included, from 60.04 to 59.96 mW.
+
+The slice uses 62.7% of its rows, down from 64.5%, and still misses the 62%
+of a fresh floorplan by 44 um2 of cells (runs/area_recovery_1.rst). The change
+counts are the sign-off's frozen-check figures of ``zmc_slice_eco3`` and
+``zmc_top_eco3`` against release 1.1's routed databases.

@@ -50,3 +50,9 @@ signoff_clean_4_slice_eco,2026-12-24,a183017,zmc_slice,ECO sign-off PASS,30.8,0.
 signoff_clean_4_top_eco,2026-12-24,a183017,zmc_top,ECO sign-off PASS,24.2,0.0,13.3,0,0,6343.0,45952
 signoff_clean_4_slice_eco2,2026-12-24,a183017,zmc_slice,1.1 ECO sign-off PASS,14.3,0.0,9.0,0,0,3894.0,26303
 signoff_clean_4_top_eco2,2026-12-24,a183017,zmc_top,1.1 ECO sign-off PASS,24.2,0.0,13.3,0,0,6343.7,45962
+area_trials_1,2026-12-24,f115d8c,zmc_slice,trials before routing (best: hold cells out and smaller drives),8.3,,10.1,,,3821.5,
+area_recovery_1_slice,2026-12-24,f115d8c,zmc_slice,1.2 ECO to GDS,6.2,0.0,10.1,0,0,3826.3,27467
+area_recovery_1_top,2026-12-24,f115d8c,zmc_top,1.2 ECO to GDS,20.1,0.0,13.4,0,0,6719.8,58849
+signoff_1_2_slice_eco3,2026-12-24,f115d8c,zmc_slice,1.2 ECO sign-off PASS,15.2,0.0,7.9,0,0,3784.5,26034
+signoff_clean_5_slice_eco3,2026-12-24,af7206b,zmc_slice,1.2 ECO sign-off PASS,15.2,0.0,7.9,0,0,3784.5,26034
+signoff_clean_5_top_eco3,2026-12-24,af7206b,zmc_top,1.2 ECO sign-off PASS,24.2,0.0,13.3,0,0,6344.2,45968

@@ -58,6 +58,27 @@ zmc_slice_eco2,setup_slack_ns,0.01427
 zmc_slice_eco2,synth_cells,22025
 zmc_slice_eco2,timed_endpoints,21680
 zmc_slice_eco2,wire_length_um,240317
+zmc_slice_eco3,bench_append_latency_cycles,8
+zmc_slice_eco3,bench_bystander_worst_other_pages,3
+zmc_slice_eco3,bench_bystander_worst_retries,4
+zmc_slice_eco3,bench_idle_end_ns,37318
+zmc_slice_eco3,bench_idle_start_ns,35578
+zmc_slice_eco3,bench_load_end_ns,5907
+zmc_slice_eco3,bench_load_start_ns,2425
+zmc_slice_eco3,bench_slice_ops_per_kcycle,500
+zmc_slice_eco3,bench_slice_ops_with_fills_per_kcycle,410
+zmc_slice_eco3,cell_area_um2,3784.53
+zmc_slice_eco3,core_area_um2,14249.4
+zmc_slice_eco3,die_area_um2,14772.9
+zmc_slice_eco3,excepted_endpoints,0
+zmc_slice_eco3,exceptions,2
+zmc_slice_eco3,hold_slack_ns,0.007916
+zmc_slice_eco3,period_ns,0.87
+zmc_slice_eco3,power_mw,59.9591
+zmc_slice_eco3,setup_slack_ns,0.01516
+zmc_slice_eco3,synth_cells,22025
+zmc_slice_eco3,timed_endpoints,21680
+zmc_slice_eco3,wire_length_um,241380
 zmc_top,bench_append_latency_cycles,8
 zmc_top,bench_idle_end_ns,37318
 zmc_top,bench_idle_start_ns,35578
@@ -123,3 +144,26 @@ zmc_top_eco2,setup_slack_ns,0.024248
 zmc_top_eco2,synth_cells,23978
 zmc_top_eco2,timed_endpoints,42726
 zmc_top_eco2,wire_length_um,757899
+zmc_top_eco3,bench_append_latency_cycles,8
+zmc_top_eco3,bench_bystander_worst_other_pages,3
+zmc_top_eco3,bench_bystander_worst_retries,4
+zmc_top_eco3,bench_idle_end_ns,37318
+zmc_top_eco3,bench_idle_start_ns,35578
+zmc_top_eco3,bench_load_end_ns,5907
+zmc_top_eco3,bench_load_start_ns,2425
+zmc_top_eco3,bench_slice_ops_per_kcycle,500
+zmc_top_eco3,bench_slice_ops_with_fills_per_kcycle,410
+zmc_top_eco3,cell_area_um2,6344.22
+zmc_top_eco3,core_area_um2,177060
+zmc_top_eco3,die_area_um2,178993
+zmc_top_eco3,die_aspect,2
+zmc_top_eco3,excepted_endpoints,8
+zmc_top_eco3,exceptions,8
+zmc_top_eco3,hold_slack_ns,0.01328
+zmc_top_eco3,max_delays_ns,2.61
+zmc_top_eco3,period_ns,0.87
+zmc_top_eco3,power_mw,488.345
+zmc_top_eco3,setup_slack_ns,0.024248
+zmc_top_eco3,synth_cells,23978
+zmc_top_eco3,timed_endpoints,42726
+zmc_top_eco3,wire_length_um,757902

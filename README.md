@@ -23,21 +23,31 @@ one make and every script passed (make exit 0). Every sign-off excerpt
 equals the one committed under `runs/`, and the figures equal those of clean
 run 3 (runs/signoff_clean_3.rst, of 699ef01), on which the release 1.1 runs
 rest. The top's picture is of the routed
-top of 1dce22a, which these runs rebuilt unchanged; the slice's picture below
-is release 1.1's.
+top of 1dce22a, which these runs rebuilt unchanged.
 
-| level | 1.0 pre-update | 1.0 ECO, updated kit | 1.1 ECO, fair reservations |
-|---|---|---|---|
-| `zmc_slice` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| `zmc_top` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+The release 1.2 column comes from clean run 5 (runs/signoff_clean_5.rst):
+one `make -j 3 -k signoff-1.2 SIGNOFF_CORES=6 SIGNOFF_RECORD=--record` of
+commit af7206b in a fresh clone with an empty build folder. It rebuilt both
+levels, the kit-update ECO, release 1.1 and release 1.2's area recovery, and
+ran the sign-off of the two 1.2 configurations and every script of the
+project on the 1.2 layouts, in 2 h 37 min (make exit 0).
 
-Every script of the project passes on all three sets of layouts: flat timing
+| level | 1.0 pre-update | 1.0 ECO, updated kit | 1.1 ECO, fair reservations | 1.2 ECO, area recovery |
+|---|---|---|---|---|
+| `zmc_slice` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| `zmc_top` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+
+Every script of the project passes on all four sets of layouts: flat timing
 in both modes, floorplan and route checks, SLVT share, idle power, drop sum,
 four-state and gate-level reset runs (with the new `bystander` phase on
-1.1), scan shift through all 25 chains, the kit-update check and the
-banned-cell count.
+1.1 and 1.2), scan shift through all 25 chains, the kit-update check and the
+banned-cell count. The one exception is the slice's utilization on 1.2
+(62.7% against 62%), which the floorplan check reports as a miss listed in
+`signoff/pending`.
 
 ![Release 1.1 slice: the ECO's new gates (green) and new flops (yellow)](doc/figures/zmc_slice_eco2.png)
+
+![Release 1.2 slice: cells that took a smaller drive or higher Vt (green) and the new hold cells and buffers (yellow)](doc/figures/zmc_slice_eco3.png)
 
 **Release 1.0.** `signoff run --release` then passed on all four
 configurations, on the clean run's build with `runs/signoff.csv` as that
@@ -59,10 +69,12 @@ supply bar stood 37 nm from signal wires ending on the macro's pins. The
 grid step now keeps supply vias 0.15 um from a macro's pin stubs, and the
 floorplan check holds every macro to it.
 
-`.ci/run` in a fresh clone of a00eb05 with an empty HOME passed all 20
-steps of `make ci` (1415 s); the commits after it change only documents. The RTL
-is frozen (runs/rtl_freeze.rst). What is open is listed under "Open items"
-below; `signoff/pending` is empty.
+`.ci/run` in a fresh clone of af7206b with an empty HOME passed all 20
+steps of `make ci` (1485 s, 18:55 to 19:20 UTC on 2026-12-24); the commits
+after it change only documents and records. The RTL is frozen
+(runs/rtl_freeze.rst). What is open is listed under "Open items" below;
+`signoff/pending` holds one row of the project's own,
+`slice_utilization_1_2`, and no row of a sign-off check.
 
 **Release 1.1.** Release 1.1 fixes review row S3 (fair page reservations
 between the zones of a set) as a functional ECO on release 1.0's ECO
@@ -87,6 +99,32 @@ failed for want of the slices' sign-off reports (recorded there, and now
 caught by the release target before it builds anything). Review row S3 is
 closed by this release.
 
+**Release 1.2.** Release 1.2 recovers area in the slice after release 1.1's
+ECO, on its routed database and with outline, pins, macros and function
+unchanged (runs/area_recovery_1.rst, built by `make eco3`). A table of the
+slice's area by class showed that the flops hold 45% of it and that nearly
+every gate was already at its smallest drive within the flow's cells. The ECO
+takes out the hold cells, lets repair give smaller drives, fractional drives
+of logic gates included, to cells with slack to spare while the paths within
+20 ps of the clock keep their cells, and repairs hold again: the slice went
+from 64.5% to 62.7% of its rows. Taking out buffers of repair by their slack
+was tried too and made the slice larger, since most of them are fanout trees.
+The slice still misses the 62% of a fresh floorplan by 44 um2 of cells; this
+is listed in `signoff/pending` as `slice_utilization_1_2` and under Open
+items. `signoff/zmc_slice_eco3.toml` and `signoff/zmc_top_eco3.toml` give
+SIGNOFF PASS in clean run 5: the slice with 29 passed (setup +15.2 ps, hold
++7.9 ps, drop 0.872%; 711 cells added, 980 removed, 3,916 resized, 174 moved
+and 10,895 nets rerouted against release 1.1), the top with 30 passed
+(setup +24.2 ps, hold +13.3 ps, drop 1.700%; drop sum 2.572%; 6 cells added, 2 resized and 22 nets rerouted). Equivalence of the new slice netlist with release 1.1's
+netlist is the sign-off's `equiv`, and the equivalence checker also proves it
+equal to the patched RTL. `signoff run --release` passed on the slice, on
+the clean run's build with `runs/signoff.csv` as that run wrote it: SIGNOFF
+PASS zmc_slice_eco3 (30 passed), nothing open, every recorded figure within
+2%. The top's release run had not finished at this commit, so release 1.2
+is not yet released.
+Releases 1.0 and 1.1 stay buildable and signed off as they were; `make
+signoff` now holds all eight configurations.
+
 ## Targets and results
 
 Setup and hold are the sign-off's `slack` figures (every mode, SS and FF,
@@ -94,35 +132,36 @@ Setup and hold are the sign-off's `slack` figures (every mode, SS and FF,
 `flow/checks/` and `eco/`; runs are recorded in `runs/` (`runs/runs.csv`,
 one record a run).
 
-| target | limit | 1.0 pre-update | 1.0 ECO, updated kit | 1.1 ECO, fair reservations |
-|---|---|---|---|---|
-| setup slack, slice | >= 0 at 870 ps | +33.8 ps | +30.8 ps | +14.3 ps |
-| hold slack, slice | >= 0 | +6.9 ps | +7.7 ps | +9.0 ps |
-| setup slack, top | >= 0 at 870 ps | +29.8 ps | +24.2 ps | +24.2 ps |
-| hold slack, top | >= 0 | +9.7 ps | +13.3 ps | +13.3 ps |
-| flat timing across the hierarchy, func | >= 0 | setup +26.0 ps, hold +6.9 ps | setup +18.5 ps, hold +8.2 ps | setup +4.1 ps, hold +9.0 ps |
-| flat timing across the hierarchy, shift | >= 0 | setup +638.0 ps, hold +12.0 ps | setup +627.6 ps, hold +14.5 ps | setup +627.6 ps, hold +14.5 ps |
-| operations accepted per slice per 1000 cycles | >= 500 | 500 | 500 | 500 |
-| uncontended append latency | <= 9 cycles | 8 | 8 | 8 |
-| SLVT share of cells | <= 35% | slice 5.3%, top 8.8% | slice 5.2%, top 8.3% | slice 5.4%, top 8.3% |
-| idle standard-cell power of the block | <= 15% of full load | 4.13% | 4.07% | 3.85% |
-| static IR drop, slice + top | <= 3% (1.0% + 2.0%) | 2.553% (slice 0.872%, top 1.681%) | 2.555% (slice 0.872%, top 1.683%) | 2.575% (slice 0.872%, top 1.703%) |
-| banned cells of the kit update | none | 207 (27 a slice, 180 top) | 0 | 0 |
-| slice die area | <= 14,780 um2 | 14,773 um2 (135.432 x 109.08 um) | same | same |
-| top die area and aspect | <= 179,000 um2, 1.99 to 2.01 | 178,993 um2, 2.0 (598.32 x 299.16 um) | same | same |
-| slice utilization (cells and taps over free core) | 62% | 61.5% | 61.5% | 64.5% (over the target, see Open items) |
-| channels between slices | <= 12 um | 10.008 um | same | same |
-| line and branch coverage | >= 90% | 100% and 100% | 100% and 100% | 100% and 100% |
-| scan shift through every chain | all | 8 slice and 17 top chains | 8 and 17 | 8 and 17 |
-| placed instances (cells and taps, no fill) | about 320,000 (estimate) | 26,603 a slice, 58,645 top, 271,469 in all | 26,609 a slice, 58,833 top, 271,705 in all | 27,736 a slice, 58,843 top, 280,731 in all |
+| target | limit | 1.0 pre-update | 1.0 ECO, updated kit | 1.1 ECO, fair reservations | 1.2 ECO, area recovery |
+|---|---|---|---|---|---|
+| setup slack, slice | >= 0 at 870 ps | +33.8 ps | +30.8 ps | +14.3 ps | +15.2 ps |
+| hold slack, slice | >= 0 | +6.9 ps | +7.7 ps | +9.0 ps | +7.9 ps |
+| setup slack, top | >= 0 at 870 ps | +29.8 ps | +24.2 ps | +24.2 ps | +24.2 ps |
+| hold slack, top | >= 0 | +9.7 ps | +13.3 ps | +13.3 ps | +13.3 ps |
+| flat timing across the hierarchy, func | >= 0 | setup +26.0 ps, hold +6.9 ps | setup +18.5 ps, hold +8.2 ps | setup +4.1 ps, hold +9.0 ps | setup +6.1 ps, hold +8.1 ps |
+| flat timing across the hierarchy, shift | >= 0 | setup +638.0 ps, hold +12.0 ps | setup +627.6 ps, hold +14.5 ps | setup +627.6 ps, hold +14.5 ps | setup +627.6 ps, hold +14.5 ps |
+| operations accepted per slice per 1000 cycles | >= 500 | 500 | 500 | 500 | 500 |
+| uncontended append latency | <= 9 cycles | 8 | 8 | 8 | 8 |
+| SLVT share of cells | <= 35% | slice 5.3%, top 8.8% | slice 5.2%, top 8.3% | slice 5.4%, top 8.3% | slice 3.9%, top 8.3% |
+| idle standard-cell power of the block | <= 15% of full load | 4.13% | 4.07% | 3.85% | 3.84% |
+| static IR drop, slice + top | <= 3% (1.0% + 2.0%) | 2.553% (slice 0.872%, top 1.681%) | 2.555% (slice 0.872%, top 1.683%) | 2.575% (slice 0.872%, top 1.703%) | 2.572% (slice 0.872%, top 1.700%) |
+| banned cells of the kit update | none | 207 (27 a slice, 180 top) | 0 | 0 | 0 |
+| slice die area | <= 14,780 um2 | 14,773 um2 (135.432 x 109.08 um) | same | same | same |
+| top die area and aspect | <= 179,000 um2, 1.99 to 2.01 | 178,993 um2, 2.0 (598.32 x 299.16 um) | same | same | same |
+| slice utilization (cells and taps over free core) | 62% | 61.5% | 61.5% | 64.5% | 62.7% (over the target, see Open items) |
+| channels between slices | <= 12 um | 10.008 um | same | same | same |
+| line and branch coverage | >= 90% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% |
+| scan shift through every chain | all | 8 slice and 17 top chains | 8 and 17 | 8 and 17 | 8 and 17 |
+| placed instances (cells and taps, no fill) | about 320,000 (estimate) | 26,603 a slice, 58,645 top, 271,469 in all | 26,609 a slice, 58,833 top, 271,705 in all | 27,736 a slice, 58,843 top, 280,731 in all | 27,467 a slice, 58,849 top, 278,585 in all |
 
 The placed instances fall short of the planned 320,000 because the estimate
 assumed wider datapaths than the RTL has; `WINDOW_BLOCKS` is at its largest
 value, and the design is neither padded nor cut.
 
-The two ECOs changed, by the sign-off's frozen check, each against the
+The three ECOs changed, by the sign-off's frozen check, each against the
 databases it started from (the kit update against the pre-update layouts,
-release 1.1 against release 1.0's ECO layouts):
+release 1.1 against release 1.0's ECO layouts, release 1.2 against release
+1.1's):
 
 | ECO | level | cells added | removed | resized | moved | nets rerouted |
 |---|---|---|---|---|---|---|
@@ -130,8 +169,18 @@ release 1.1 against release 1.0's ECO layouts):
 | 1.0 kit update | `zmc_top` | 188 | 0 | 207 | 0 | 430 |
 | 1.1 fair reservations | `zmc_slice` | 1,141 | 14 | 141 | 56 | 7,550 |
 | 1.1 fair reservations | `zmc_top` | 10 | 0 | 0 | 0 | 26 |
+| 1.2 area recovery | `zmc_slice` | 711 | 980 | 3,916 | 174 | 10,895 |
+| 1.2 area recovery | `zmc_top` | 6 | 0 | 2 | 0 | 22 |
 
-The run records are runs/signoff_clean_4.rst (the latest clean run, all six configurations in one make), runs/signoff_clean_2.rst (the 1.0 clean run; runs/signoff_clean_1.rst was the first, with the DRC fault),
+Release 1.2 changed a slice's cell power a little: full-load cell power from
+10.46 to 10.37 mW, leakage from 1.312 to 1.308 mW and idle cell power from
+0.157 to 0.153 mW (the sign-off's power runs over the workload's windows). The
+block's full-load cell power went from 92.42 to 91.75 mW and its idle power
+from 3.85% to 3.84% of it.
+
+The run records are runs/signoff_clean_5.rst (release 1.2's clean run),
+runs/area_recovery_1.rst (its area table, trials and ECO),
+runs/signoff_clean_4.rst (the latest clean run of all six 1.0 and 1.1 configurations in one make), runs/signoff_clean_2.rst (the 1.0 clean run; runs/signoff_clean_1.rst was the first, with the DRC fault),
 runs/eco_1.rst (the ECO) and runs/top_route_3.rst (the top's layout).
 
 ## Open items
@@ -140,9 +189,18 @@ runs/eco_1.rst (the ECO) and runs/top_route_3.rst (the top's layout).
   its set holds the refused-zone record is never recorded itself and can be
   refused without bound (design review, row S3; erratum in the
   specification). Release 1.1 fixes it and is released.
-- Release 1.1's slice is at 64.5% utilization after the ECO, above the
-  floorplan's 62% target; the ECO's floorplan check holds it to the 70%
-  placement density instead, and the outline is the frozen one.
+- Release 1.2's slice is at 62.7% of its rows, 44 um2 of cells over the
+  62% target of a fresh floorplan (`signoff/pending`, `slice_utilization_1_2`).
+  Smaller drives, hold repair done again and buffer removal were tried
+  (runs/area_recovery_1.rst); what remains sits in the flops (45% of the
+  cell area, 272 of them from the 1.1 logic) and in gates at their smallest
+  drive. A joint coding of a set's record and waiting flags would save about
+  23 um2 and was not tried. Release 1.1's slice stays at 64.5%, held by its
+  ECO floorplan check to the 70% placement density.
+- The slice flow's stage keys are written through one temporary file name,
+  so two make runs started at once in the same checkout can race on them
+  and redo stages. One make with `-j` is safe; the release 1.2 work once
+  met it with two makes side by side.
 - Release 1.1 review row V2: no bench check reaches a recorded zone refused
   at its own window. The issue-order monitor of the bench's bypass case
   reads RTL signals, so the gate-level and sign-off runs check the statuses
@@ -182,7 +240,10 @@ databases, shifts every scan chain and counts the SLVT share.
 | `make slice-gds top-gds` | the merged GDS of each level |
 | `make eco` | the kit-update ECO of both levels, with views and GDS |
 | `make handoff` | database, DEF, GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels, before and after the ECO |
-| `make signoff` | the whole sign-off of both levels before and after the ECO, and the project's own checks on both sets of layouts (`make -j 3` runs the pre-update and ECO runs of a level side by side) |
+| `make eco3` | release 1.2's area recovery of the slice and the top timed again, with views and GDS |
+| `make area-split area-trials` | the slice's area by class and the recovery trials of runs/area_recovery_1.rst |
+| `make signoff` | the whole sign-off of all eight configurations (1.0 before and after the kit update, 1.1 and 1.2, at both levels), and the project's own checks on every set of layouts (`make -j 3` runs the configurations of a level side by side) |
+| `make signoff-1.2` | everything release 1.2 rests on, from a fresh clone, with the sign-off of its two configurations and the project's checks on its layouts |
 | `make release` | every configuration again under the release bars, after a `make signoff SIGNOFF_RECORD=--record` |
 | `make figures` | the layout pictures in `doc/figures` |
 
