@@ -12,7 +12,7 @@ project on the 1.2 layouts. The 1.0 and 1.1 sign-offs are not part of this
 target; clean run 4 (runs/signoff_clean_4.rst) holds them.
 
 Beside it ran, on the same machine (15 cores, 47 GB): the slice's release
-run from 17:57 to 18:44, and from 18:55 to 19:20 the
+run from 17:57 to 18:44 (runs/release_1_2.rst), and from 18:55 to 19:20 the
 continuous integration of the same commit in another clone. No file of the clone was changed while the
 make ran, other than ``runs/signoff.csv`` by its own ``--record`` runs. The
 machine's used memory read 34 GB at its highest sample; no process was

@@ -117,11 +117,11 @@ SIGNOFF PASS in clean run 5: the slice with 29 passed (setup +15.2 ps, hold
 and 10,895 nets rerouted against release 1.1), the top with 30 passed
 (setup +24.2 ps, hold +13.3 ps, drop 1.700%; drop sum 2.572%; 6 cells added, 2 resized and 22 nets rerouted). Equivalence of the new slice netlist with release 1.1's
 netlist is the sign-off's `equiv`, and the equivalence checker also proves it
-equal to the patched RTL. `signoff run --release` passed on the slice, on
+equal to the patched RTL. `signoff run --release` then passed on both, on
 the clean run's build with `runs/signoff.csv` as that run wrote it: SIGNOFF
-PASS zmc_slice_eco3 (30 passed), nothing open, every recorded figure within
-2%. The top's release run had not finished at this commit, so release 1.2
-is not yet released.
+PASS zmc_slice_eco3 (30 passed) and zmc_top_eco3 (31 passed), nothing
+open, every recorded figure within 2% (runs/release_1_2.rst). Release 1.2 is
+the commit that records these runs, and rests on clean run 5 of af7206b.
 Releases 1.0 and 1.1 stay buildable and signed off as they were; `make
 signoff` now holds all eight configurations.
 
