@@ -34,7 +34,12 @@ if {[info exists ::slice_typical_only] && $::slice_typical_only} {
 set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The top's timing views are written with timing_view set and no driving
+# cell, as the slice's are, because the model would count the driver into
+# the clock's insertion delay and every clock-to-output arc.
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers

@@ -30,6 +30,7 @@ if {$view eq "lef"} {
 setup_top
 read_spef $build_dir/6_final.spef
 set ::clock_tree_built 1
+set ::timing_view 1
 read_sdc $func_sdc
 
 # The view serves both modes of the chip, so the scan enable is left free and
