@@ -114,3 +114,10 @@ proc save_stage {name} {
     write_db $::build_dir/$name.odb
     write_def $::build_dir/$name.def
 }
+
+# Worst slack of a scene's endpoints, for the route summaries
+proc worst_slack_of {scene side} {
+    with_output_to_variable text {report_checks -scenes $scene -path_delay $side -format end -digits 1}
+    set slacks [lmap {match slack} [regexp -all -inline {(-?[0-9.]+) \((?:MET|VIOLATED)\)} $text] {set slack}]
+    tcl::mathfunc::min {*}$slacks
+}

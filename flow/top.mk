@@ -28,8 +28,8 @@ PLACED_DEF_zmc_top := $(TOP_BUILD)/4_place.def
 FINAL_zmc_top      := $(TOP_BUILD)/flow/final.def $(TOP_BUILD)/flow/final.gds
 LAST_NETLIST_zmc_top := $(TOP_BUILD)/6_final.v
 EQUIV_SCAN_zmc_top   := 1
-FLOW_CI_STEPS      += top-check top-route
-SIGNOFF_SCRIPTS    += flat-timing top-check
+FLOW_CI_STEPS      += top-check top-route top-route-check
+SIGNOFF_SCRIPTS    += flat-timing top-check top-route-check
 # the early run reads the slice's views as the top's sign-off configuration names them
 EARLY_NEEDS_zmc_top := $(SLICE_VIEWS)
 
@@ -124,6 +124,16 @@ $(TOP_VIEW_FILES): $(TOP_VIEWS)/inputs.sha256
 	  $(call route_stage,flow/top/views.tcl,$(TOP_VIEWS)/logs/$(call top_view_of,$@).log) > /dev/null \
 	  || { tail -n 30 $(TOP_VIEWS)/logs/$(call top_view_of,$@).log; exit 1; }
 	test -s $@
+
+# The routed top has every net routed, no router violation and no negative
+# slack, unless the sign-off's list of misses names the slack.
+.PHONY: top-route-check
+top-route-check: $(TOP_BUILD)/6_final.odb
+	@cat $(TOP_BUILD)/reports/route_summary.txt
+	@awk '$$1 ~ /^(unrouted|drc|antenna)$$/ && $$2 != 0 { bad = 1 } \
+	      $$1 ~ /^(setup|hold)_/ && ($$2 !~ /^-?[0-9.]+$$/ || $$2 < 0 && !pending) { bad = 1 } \
+	      END { exit bad || NR != 7 }' pending=$$(grep -c '^zmc_top:slack' signoff/pending) \
+	      $(TOP_BUILD)/reports/route_summary.txt
 
 # The floorplan and scan targets, held against the placed database
 top-check: TOOL_THREADS = $(TOP_THREADS)

@@ -108,11 +108,6 @@ set summary [open $build_dir/reports/route_summary.txt w]
 puts $summary "unrouted [llength $unrouted]"
 puts $summary "drc $drc_count"
 puts $summary "antenna $antenna_violations"
-proc worst_slack_of {scene side} {
-    with_output_to_variable text {report_checks -scenes $scene -path_delay $side -format end -digits 1}
-    set slacks [lmap {match slack} [regexp -all -inline {(-?[0-9.]+) \((?:MET|VIOLATED)\)} $text] {set slack}]
-    tcl::mathfunc::min {*}$slacks
-}
 foreach scene {slow fast} {
     puts $summary "setup_$scene [worst_slack_of $scene max]"
     puts $summary "hold_$scene [worst_slack_of $scene min]"

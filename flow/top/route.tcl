@@ -150,6 +150,17 @@ file delete $build_dir/reports/final_slice_clock.rpt
 report_slice_clocks $build_dir/reports/final_slice_clock.rpt
 run_hook final_report
 
+# Figures that the flow's own check holds the routed top to
+set summary [open $build_dir/reports/route_summary.txt w]
+puts $summary "unrouted [llength $unrouted]"
+puts $summary "drc $drc_count"
+puts $summary "antenna $antenna_violations"
+foreach scene {slow fast} {
+    puts $summary "setup_$scene [worst_slack_of $scene max]"
+    puts $summary "hold_$scene [worst_slack_of $scene min]"
+}
+close $summary
+
 if {[llength $unrouted] > 0 || $drc_count > 0} {
     error "[llength $unrouted] nets not routed, $drc_count routing violations"
 }
