@@ -537,9 +537,7 @@ is persisted in every case. When the completion makes ``dp`` pass the end of
 its own page and the line is dirty after it, the line, with this extent in
 it, is sent to the flush queue in the same operation and becomes clean. A line
 that is still clean holds only extents that have already gone to the back
-end or came from it, and is not sent again. A page that ``dp``
-passes because of a completion in the next page stays dirty, and is written
-back later by eviction or by the flush engine.
+end or came from it, and is not sent again.
 
 
 Lookups
@@ -589,7 +587,9 @@ A fill brings a map page into the cache. It is applied in these steps:
    lacks. Its dirty flag does not change.
 4. Otherwise a way is chosen as for a completion (invalid, then least recently
    used clean unpinned, then least recently used dirty unpinned, which is
-   flushed). If the set has no unpinned way, the fill is dropped and counted in
+   flushed). The victim is chosen with the pin flags as they stood before the
+   operation, and a dirty victim enters the flush queue before the
+   completion's own finished page. If the set has no unpinned way, the fill is dropped and counted in
    ``FILL_DROPPED``. The new line is clean and holds the qualifying extents.
 
 A fill never replaces an extent that the line already holds, so a fill cannot
@@ -726,9 +726,11 @@ A write's address and data may be accepted in either order. The write takes
 effect at the ``clk_axil`` edge that raises ``axil_bvalid``, within 4
 ``clk_axil`` cycles after the later of the two was accepted. Read data follows
 an accepted read address within 4 ``clk_axil`` cycles. ``axil_awready`` and
-``axil_arready`` are low while the core domain is in reset or sweeping.
-``STATUS`` therefore reads 1 only in a read that was accepted just as a core
-reset began. Software can instead wait for the address channel to open.
+``axil_arready`` are low while the core domain is in reset or sweeping. A
+read accepted at either of the first two ``clk_axil`` edges after the core
+edge that first samples ``rst_core_n`` low returns ``STATUS`` 1. After them
+``axil_awready`` and ``axil_arready`` are low until the sweep ends. Software
+can instead wait for the address channel to open.
 
 A write to ``ZONE_CAP``, ``FLUSH_HIGH`` or ``FLUSH_LOW`` is sent to every
 slice, idle or not. Every command accepted at ``host_cmd`` from the core cycle
@@ -808,7 +810,9 @@ flush-queue entry or register.
    * - Completion and fill of one page
      - page
      - Order free. Neither replaces an extent that the other wrote, so with
-       the back end's rules below the line ends the same either way
+       the back end's rules below the line ends with the same extents either
+       way. Its dirty flag can differ, since a completion that finds its
+       extent already brought by the fill leaves the flag as it was
    * - Two fills of one page
      - page
      - The second takes only extents that the line still lacks
@@ -878,14 +882,16 @@ both must be asserted together for at least 4 ``clk_axil`` cycles.
      - Kept
    * - Core-side ports
      - ``host_cmd_ready``, ``rdp_lkp_ready``, ``fbe_cpl_ready``,
-       ``fbe_fill_ready`` and every core-side valid low by the fourth edge
-       after ``rst_core_n`` is sampled low, until the sweep ends
+       ``fbe_fill_ready`` and every core-side valid low after edge 3 of the
+       reset (counted below), until the sweep ends
      - Unaffected
    * - AXI port
-     - ``axil_awready`` and ``axil_arready`` low until the sweep ends. A
-       transaction already accepted completes
-     - Every AXI ready and valid low by the fourth ``clk_axil`` edge after
-       ``rst_axil_n`` is sampled low
+     - ``axil_awready`` and ``axil_arready`` low after the second
+       ``clk_axil`` edge that follows the core edge first sampling
+       ``rst_core_n`` low, until the sweep ends. A transaction already
+       accepted completes
+     - Every AXI ready and valid low after edge 3 of the reset (counted
+       below)
    * - Ready again
      - Core-side readies rise together within 272 core cycles after
        ``rst_core_n`` is sampled high, 256 of them the sweep. AXI address
@@ -893,8 +899,9 @@ both must be asserted together for at least 4 ``clk_axil`` cycles.
      - Within 4 ``clk_axil`` cycles after ``rst_axil_n`` is sampled high,
        if the core domain is up
 
-A transfer accepted in the first four edges after a reset is sampled low is
-lost. It gets no response, and whatever it did in a slice is cleared by the
+Counting the first edge of its clock that samples the reset low as edge 1,
+the domain's port readies and valids are low after edge 3, and a transfer at
+edges 1 to 3 is lost. It gets no response, and whatever it did in a slice is cleared by the
 sweep, except that a zone's generation may advance once more. A port accepts
 nothing from then on until the logic behind it is out of reset, and the first
 transfer offered when its ready rises is handled normally.
@@ -910,9 +917,8 @@ scan operation, because shift leaves every flop and macro word of both
 domains at random values.
 
 Every output but ``scan_out`` is undefined, valids and readies included, from
-the start of a shift until the core reset has acted, that is, up to the fourth
-core edge after ``rst_core_n`` is sampled low (the fourth ``clk_axil`` edge
-after ``rst_axil_n`` for the AXI outputs). The environment must hold its
+the start of a shift until the core reset has acted, that is, up to edge 3
+of the core reset as counted above (of the AXI reset for the AXI outputs). The environment must hold its
 readies low or ignore the outputs in that time, and a transfer offered to the
 block in that time is lost.
 
@@ -932,6 +938,9 @@ Obligations of the neighbors
 ----------------------------
 
 The ZMC's rules hold only if its neighbors keep these.
+
+* ``host_resp_ready``, ``rdp_res_ready`` and ``fbe_flush_ready`` never wait
+  for the ZMC to take a transfer at any of its input ports.
 
 Host front end:
 
@@ -955,6 +964,9 @@ Flash back end:
 * It stores a flushed page by writing the masked extents into its stored copy
   only when the stored generation equals the page's full 24-bit generation,
   and otherwise replaces the stored copy with the flushed page.
+* After both resets it holds no map page stored before them, and it replaces
+  or discards a stored page before its zone's generation has advanced 2^24
+  times since it was written.
 
 Read path and flash back end, for fills:
 
@@ -1074,8 +1086,8 @@ field is the slot alone and the merger builds the 11-bit zone.
    * - ``flush_ack``
      - in
      - 1
-     - One-cycle strobe, sent when ``fbe_flush`` has taken a page of this
-       slice
+     - High for one cycle for each page of this slice that ``fbe_flush``
+       has taken, on consecutive cycles for pages taken back to back
    * - ``cfg_zone_cap``, ``cfg_flush_high``, ``cfg_flush_low``
      - in
      - 18, 9, 9

@@ -318,7 +318,7 @@ when its credits are free. Credits come back in three ways:
 * The credit of a queued page comes back when the top reports, on
   ``flush_ack``, that the flash back end took the page. ``flush_ack`` is
   registered on the free-running clock, and the credit is free from the
-  second edge after ``flush_ack`` rises.
+  second edge after each cycle in which ``flush_ack`` is high.
 
 A completion that makes ``dp`` pass the end of its own page queues the merged
 line in S2, but only if the line is dirty after the merge. A clean line holds
@@ -338,7 +338,7 @@ Flush engine
 ~~~~~~~~~~~~
 
 The flush engine writes back dirty unpinned lines in issue slots that no other
-queue wants. It starts when the slice's dirty-line count rises above
+queue wants. It starts whenever the slice's dirty-line count is above
 ``FLUSH_HIGH`` and stops when the count is at or below ``FLUSH_LOW`` and not
 above ``FLUSH_HIGH``, so with ``FLUSH_LOW`` at or above ``FLUSH_HIGH`` it runs
 down to ``FLUSH_HIGH``. The count takes an operation only after its S3, so the
