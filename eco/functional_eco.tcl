@@ -8,6 +8,8 @@ set eco_dir $::env(ECO_DIR)
 set start_db $::env(ECO_START)
 set edits $::env(ECO_EDITS)
 set start_chains $::env(ECO_START_CHAINS)
+# Name prefix of the patch's new nets, which must differ from every earlier ECO's
+set net_prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco2"}]
 source $eco_flow/common.tcl
 source $eco_flow/slice/config.tcl
 
@@ -74,7 +76,7 @@ proc net_of {reference} {
     switch $kind {
         new {
             if {![dict exists $::patch_nets $name]} {
-                set net [odb::dbNet_create $::block eco2_$name]
+                set net [odb::dbNet_create $::block ${::net_prefix}_$name]
                 dict set ::patch_nets $name $net
             }
             return [dict get $::patch_nets $name]
@@ -222,6 +224,31 @@ for {set pass 0} {$pass < 4} {incr pass} {
             foreach other [$net getITerms] {
                 set neighbour [$other getInst]
                 if {$neighbour eq $inst || [$neighbour getPlacementStatus] eq "NONE"} continue
+                lassign [$neighbour getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+                incr count
+            }
+        }
+        if {$count > 0} {
+            $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+# A cell whose nets are all wide goes to the drivers of those nets
+for {set pass 0} {$pass < 4} {incr pass} {
+    foreach inst $added {
+        if {[$inst getPlacementStatus] ne "NONE"} continue
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst || [$neighbour getPlacementStatus] eq "NONE" || ![$other isOutputSignal]} continue
                 lassign [$neighbour getLocation] x y
                 incr sum_x $x
                 incr sum_y $y

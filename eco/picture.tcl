@@ -1,6 +1,6 @@
-# Picture of the release 1.1 slice after the functional ECO, drawn from its
-# DEF offscreen: the ECO's new gates in one highlight colour, its new flops
-# in another, over the unchanged layout.
+# Picture of a slice after a functional ECO, drawn from its DEF offscreen:
+# the ECO's new gates in one highlight colour, its new flops in another, over
+# the unchanged layout. ECO_PREFIX names the ECO's cells.
 
 set ::views_only 1
 source flow/common.tcl
@@ -16,7 +16,8 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible false
 
-set gates [select -type Inst -name "eco2_*" -highlight 0]
+set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco2"}]
+set gates [select -type Inst -name "${prefix}_*" -highlight 0]
 set flops 0
 foreach flop $patch_flops {
     set pattern [string map {[ \\[ ] \\] * \\* ? \\?} [lindex $flop 0]]

@@ -88,7 +88,18 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "eco: $changed_cells cells added, moved or resized by repair, [dict size $touched] nets touched"
+# Repair can also take the wires off a net whose cells it leaves as they
+# were, so every signal net with two or more pins and no wire is routed too
+set bare 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins >= 2 && [$net getWire] eq "NULL" && ![dict exists $touched [$net getName]]} {
+        dict set touched [$net getName] $net
+        incr bare
+    }
+}
+puts "eco: $changed_cells cells added, moved or resized by repair, [dict size $touched] nets touched, $bare of them unwired by repair alone"
 foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
