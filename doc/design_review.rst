@@ -5,7 +5,8 @@ The plan was reviewed before design work by working concrete cases through
 it against the requirements alone. Findings R1 to R12 come from that review
 and S1 to S5 from a second one. V1 to V4 come from a review of the release 1.1
 page-reservation rule by a reviewer who had no part in it and read only the
-requirements and the revised sections. Each row gives the failing case, its
+requirements and the revised sections. F1 and F2 are faults found in release
+1.2 and mended in release 1.3. Each row gives the failing case, its
 severity, the change made, and the run or check that covers it. Bench runs
 are named by their plusargs, directed cases by their names in
 ``tests/cases/``, and layout and check runs by their records in ``runs/``.
@@ -300,3 +301,35 @@ are named by their plusargs, directed cases by their names in
        check on both final netlists, which asserts both resets after the
        shift and checks the first AXI read and append
        (``runs/scan_shift_1.rst``)
+   * - F1
+     - A recorded zone filled by an append that needed no new page (after
+       ``ZONE_CAP`` was lowered to 230 under a zone at ``wp`` 200) kept its
+       set's record, and its status 2 retry did not release it, so the set's
+       other zones were refused every new page until the zone was reset or
+       finished. A waiting zone filled in this way and later handed the
+       record did the same.
+     - high
+     - Status 2 releases the record and the zone's waiting flag as status 1
+       and 3 do, and so does an admission that makes the zone full, so a full
+       zone holds neither.
+     - ``test=full_zone`` (the case, the same without the retry, and the
+       waiting-zone variant, in three sets of every slice), fails on the 1.1
+       RTL (``make bench-new-on-1.1``); case ``reservation_full_zone``;
+       Python model tests; model runs ``protocol_capacity`` and
+       ``protocol_three_zones_capacity``, and the failing
+       ``protocol_full_keeps_record``
+   * - F2
+     - While the flush engine ran it took the one free flush credit that a
+       waiting completion needed (a completion asks with two free), and took
+       each credit as it came back, so with 240 dirty lines a slice streaming
+       back-to-back completions took 311 commands and completions in 1000
+       cycles (56 with ``FLUSH_LOW`` 0).
+     - high
+     - The engine issues only while the completion boundary register is
+       empty.
+     - ``test=flush_credits`` (both ``FLUSH_LOW`` values, every 1000-cycle
+       window from the 100th cycle after the threshold write, and the engine
+       finishing once nothing else waits), fails on the 1.1 RTL
+       (``make bench-new-on-1.1``); Python model test
+       ``test_waiting_completion``; model runs ``pipeline_completion_waits``
+       and the failing ``pipeline_engine_takes_credit``

@@ -396,7 +396,7 @@ order, and the first check that applies gives the status.
      - append, write
      - state full
      - 2
-     - none
+     - the zone's record or waiting flag is released (below)
    * - 6
      - write
      - write offset ``!= wp``
@@ -421,7 +421,8 @@ order, and the first check that applies gives the status.
      - append, write
      - otherwise
      - 0
-     - ``wp += n``, state open, or full when ``wp == ZONE_CAP``
+     - ``wp += n``, state open, or full when ``wp == ZONE_CAP``, which
+       releases the zone's record or waiting flag
 
 The response's LBA uses P, the assigned offset (the old ``wp``) for an
 admitted append or write, and the zone's ``wp`` after the command for every
@@ -451,16 +452,18 @@ these cases:
 * the set's sum would rise above 4, and then the refused zone is recorded if
   no zone of the set is.
 
-An append or write that needs no new page is never refused at step 9 and
-changes neither the record nor the flags, also when its zone is the recorded
-one. The record passes on when the recorded zone has an append or write
-admitted that needs a new page, an ok reset or finish, or a command answered
-with status 1 or 3, which can never be admitted. It goes to the first
+An append or write that needs no new page is never refused at step 9, and
+unless it makes its zone full it changes neither the record nor the flags,
+also when its zone is the recorded one. The record passes on when the
+recorded zone has an append or write admitted that needs a new page or makes
+the zone full, an ok reset or finish, or a command answered with status 1, 2
+or 3, which can never be admitted. It goes to the first
 zone with its waiting flag set in the order of places in the set after the
 recorded zone's (``r + 1``, ``r + 2``, ``r + 3``, modulo 4, where a zone's
 place in its set is ``Z[10:9]``), and that flag is cleared. With no flag set
-the record is cleared. An ok reset, a finish, or a status 1 or 3 of a zone
-clears its own waiting flag.
+the record is cleared. An ok reset, a finish, a status 1, 2 or 3, or an
+admission that makes the zone full clears the zone's own waiting flag, so a
+full zone holds neither the record nor a waiting flag.
 
 Every zone refused at step 9 is therefore recorded within three hand-overs of
 its set's record, which is at most three admissions of new pages for other
@@ -511,6 +514,10 @@ needing one new page unless noted.
    * - finish C
      - 0
      - D
+     - none
+   * - append D needing no new page, which makes D full
+     - 0
+     - none
      - none
 
 Release 1.0 cleared the record on any admitted append or write of the
@@ -615,8 +622,9 @@ The flush engine of a slice runs while its count of dirty lines is above
 or below. It flushes no line past that point, so with ``FLUSH_LOW`` below
 ``FLUSH_HIGH`` the engine alone brings the count down to exactly
 ``FLUSH_LOW``. With ``FLUSH_LOW`` at or above ``FLUSH_HIGH`` it stops at
-``FLUSH_HIGH``. It uses only issue slots that nothing else wants, and which
-line it takes, and when, is free.
+``FLUSH_HIGH``. It uses only issue slots and flush credits that no waiting
+command, completion, lookup or fill can take, so it never lowers the rate
+given under Throughput. Within that, which line it takes, and when, is free.
 
 A flushed page carries the line's valid extents under its mask, the zone and
 page, and bits [3:0] of the extents' generation. Bits [58:0] of an extent
@@ -946,8 +954,8 @@ Host front end:
 
 * A command answered with status 6 is retried later, or its zone is reset or
   finished. A zone recorded in its set blocks new pages for the set's other
-  zones until it is admitted with a new page, reset or finished, or has a
-  command answered with status 1 or 3.
+  zones until it is admitted with a new page or becomes full, is reset or
+  finished, or has a command answered with status 1, 2 or 3.
 * Responses of different slices come back in any order. Tags tell them apart.
 * Software keeps ``ZONE_CAP <= 2^ZONE_SHIFT`` and ``ZONE_SHIFT <= 29``.
 
@@ -1006,8 +1014,9 @@ Throughput
 
 Each slice accepts one command, completion or lookup every two core cycles
 when it is offered more than that and no fill is offered to it, whatever the
-mix, and including back-to-back completions to one zone. That is 500
-operations per 1000 cycles. Each fill takes one of those slots.
+mix, and including back-to-back completions to one zone, also while its flush
+engine runs. That is 500 operations per 1000 cycles. Each fill takes one of
+those slots.
 
 The testbench measures the rate at the top ports. For each slice in turn it
 offers commands, completions and lookups for that slice's zones on all three
@@ -1018,6 +1027,13 @@ back-to-back completions to a single zone, with appends to the same zone
 keeping its window open. ``FIGURE slice_ops_per_kcycle`` is the least of
 these rates, and must be at least 500. The same measurement with a fill
 returned for every miss is printed for the record.
+
+A run of its own repeats the one-zone phase while the flush engine writes
+back 112 and then 240 dirty lines of the same slice, and checks every window
+of 1,000 cycles from the 100th cycle after the threshold write. Counted at
+the ports, a window that starts just after an append was taken beside a
+completion can hold 498 at the full rate, because the boundary registers let
+the ports run two transfers ahead of the issue slots, so that run allows two.
 
 
 Slice ports

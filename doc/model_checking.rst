@@ -61,13 +61,22 @@ credit returns, as soon as it is sent, and it then waits in the merger.
 gives the rule of release 1.0. In release 1.1 the record is kept over an
 append that takes no new page, and a zone refused for another zone's record
 sets its own waiting flag. When the recorded zone is admitted with a new page,
-reset or finished, or has an append answered over capacity (status 1), the
-record passes to the first waiting zone after it in set order, whose flag is
-cleared. The record clears only when no zone waits. The same reset, finish or
-status 1 of a waiting zone clears its own flag. In release 1.0 the record
+becomes full, is reset or finished, or has an append answered over capacity
+(status 1) or zone full (status 2), the record passes to the first waiting
+zone after it in set order, whose flag is cleared. The record clears only
+when no zone waits. The same events of a waiting zone clear its own flag.
+With ``FULL_RELEASE`` off, a zone made full by an append that needs no new
+page keeps the record and its flag, and so does one answered zone full. In release 1.0 the record
 clears on every admission, reset or finish of the recorded zone, and a zone
 refused for it is not remembered. With ``CYCLIC_HANDOVER`` off the record passes to
 the waiting zone with the lowest place in the set instead.
+
+A refused zone can be filled without a new page only when ``ZONE_CAP`` is
+lowered after its refusal. With ``CAPACITY_WRITE`` on, the host may set
+``ZONE_CAP`` to the end of the first page (4 blocks) or back to the zone's
+size between any two messages. The capacity runs have no map cache, as the
+three-zone run, since the capacity write multiplies the states, and the
+reservation rules read no line.
 
 A completion or fill that misses may take any way of the best class (invalid,
 then clean unpinned, then dirty unpinned). The LRU order picks one of these,
@@ -177,9 +186,12 @@ them:
   counts the times the record has since left a zone without going to it, and
   a refusal for another zone's record after ``ZONES - 1`` of them is an
   error. A record that clears while the zone waits counts as one. The count
-  ends when the zone is recorded, takes a new page, is reset or finished, or
-  has an append answered over capacity.
+  ends when the zone is recorded, takes a new page, becomes full, is reset or
+  finished, or has an append answered over capacity or zone full.
+* No zone is refused for the record of a full zone.
 * A waiting flag is set only while another zone is recorded.
+* With the completion register, no flush-engine operation issues while a
+  completion waits with fewer than two credits free.
 * From every state, a state can be reached in which every zone has
   ``dp == wp`` and the flush queue is empty. This is the deadlock check.
   Rumur's own deadlock detection is off, because an append can always be
@@ -201,6 +213,9 @@ What the cut-down sizes leave out:
   nothing else.
 * One set and one slice. Other sets share only the flush queue, whose credit
   rules the pipeline model checks.
+* ``ZONE_CAP`` takes only two values, and changes only in the capacity runs.
+  With a fixed capacity no recorded or waiting zone is ever filled without a
+  new page, so the other runs do not reach the release of a full zone.
 * At most one fill in flight.
 * Three zones compete for the record only in the three-zone run, which has
   no lines, flush queue, back end store or fills. Its completions only set
@@ -263,7 +278,11 @@ credits for a completion (``TWO_FOR_COMPLETION``) and the refused-zone record
 (``REFUSED_RECORD``). ``FAIR_HANDOVER`` gives the release 1.1 rule as in the
 protocol model. With ``WAITING_BYPASS`` off, S1 takes the waiting flags from
 the copy read at issue even when the S3 operation has written them, while the
-rest of the set flags are still bypassed.
+rest of the set flags are still bypassed. With ``COMPLETION_REGISTER`` on, the
+back end first offers a completion into the boundary register, which holds it
+until it issues, and the flush engine issues only while that register is
+empty (``ENGINE_YIELDS``). Which appended block the register holds is left
+to the issue choice.
 
 The zone-state file has one read and one write port and returns the old word
 when a read and a write of one address meet on an edge. The window, tag and
@@ -293,6 +312,8 @@ The checks:
   protocol model, also after a handover. The recording and the completions
   are followed in transaction order, at S1 and at a completion's S2.
 * A waiting flag is set only while another zone is recorded.
+* With the completion register, no flush-engine operation issues while a
+  completion waits with fewer than two credits free.
 
 Two zones share one set of one way with a reservation limit of one page.
 Each zone has one page (capacity 4, two extents of two blocks), the window is
@@ -307,10 +328,23 @@ What this leaves out:
   and appends that need two new pages at once (the protocol model has these).
 * The handover order, because of two zones at most one waits. The protocol
   model's three-zone run checks it.
+* A full zone that holds the record or a flag. The capacity is one page and
+  fixed, so a zone is filled only by an append that takes a new page or by a
+  finish, and the release at status 2 or at an append that fills the zone
+  without a new page is never reached. The protocol model's capacity runs
+  check it.
 * Operations of different sets, which share only the credits. The set
   bypass is then simply not taken.
-* Boundary registers, round-robin arbitration, response buffers, the
-  two-beat fill register and core reset.
+* Boundary registers other than the completion register of the runs that
+  have it, round-robin arbitration, response buffers, the two-beat fill
+  register and core reset.
+* Throughput. Issue is a free choice, so a completion may wait for any
+  number of slots in the model, and the rate that the engine of release 1.2
+  took from completions cannot be shown. The run with ``ENGINE_YIELDS`` off
+  fails on the check above instead, and the bench's ``flush_credits`` run
+  measures the rate. Holding the engine off only removes choices from a
+  model in which the engine may always stay idle, so the other checks lose
+  nothing to it.
 * The page contents in the flush queue. The line read for a capture is
   checked against the data memory instead.
 * Whether a queued page has been sent. Only its acknowledgement, which
@@ -392,6 +426,22 @@ with the state count the table gives.
      - 1,257,677
      - 111
      - 127
+   * - ``protocol_capacity``
+     - ``CHECK_BYSTANDER`` on, ``CAPACITY_WRITE`` on, ``MAP_CACHE`` off, ``WAYS`` 1
+     - S3
+     - pass
+     - pass
+     - 18,816
+     - 1
+     - n/a
+   * - ``protocol_three_zones_capacity``
+     - as ``protocol_three_zones``, ``CAPACITY_WRITE`` on
+     - S3
+     - pass
+     - pass
+     - 2,520,166
+     - 179
+     - n/a
    * - ``protocol_merge_always``
      - ``LIVES_RUN``, ``STORE_REPLACE`` off
      - R11
@@ -480,6 +530,14 @@ with the state count the table gives.
      - 34,323
      - 9
      - 33
+   * - ``protocol_full_keeps_record``
+     - as ``protocol_capacity``, ``FULL_RELEASE`` off
+     - S3
+     - "no zone refused for the record of a full zone"
+     - fails
+     - 3,220
+     - 1
+     - n/a
    * - ``protocol_pin_when_idle``
      - ``PIN_IN_FLIGHT_ONLY`` off
      - none
@@ -544,6 +602,22 @@ with the state count the table gives.
      - 21,292
      - 1
      - 31
+   * - ``pipeline_completion_waits``
+     - ``COMPLETION_REGISTER`` on, ``LOOKUPS`` off
+     - none
+     - pass
+     - pass
+     - 47,478,879
+     - 215
+     - 234
+   * - ``pipeline_engine_takes_credit``
+     - as above, ``ENGINE_YIELDS`` off
+     - none
+     - "flush engine took a credit that a waiting completion needs"
+     - fails
+     - 2,405,874
+     - 31
+     - 52
 
 The design as specified passes both models, and every failing run fails with
 the message it is expected to print. Its trace is in its log. The
@@ -555,6 +629,13 @@ release 1.0 fails that check with two zones and with three. With two zones
 under release 1.1 the check adds no state, because the zone it follows is
 exactly the waiting zone and its count stays at zero, so ``protocol_set``
 and ``protocol_bystander`` visit the same states.
+
+The capacity runs pass the rule that a full zone lets go of the record and
+its flag, and the rule of release 1.1 fails ``protocol_full_keeps_record``:
+a recorded zone filled by a one-block append after ``ZONE_CAP`` is lowered
+keeps the record, and the other zone is refused for it. These three rows come
+from one ``make model`` of all 27 runs, in which every other run visited the
+states the table gives. Their wall times were not taken one by one.
 
 
 What the models decided
@@ -891,6 +972,17 @@ Page credit returned in S1 (``pipeline_page_credit_in_s1``)
   needed by every completion, the fault shows only as a count that stays one
   too high, so the test that catches it is one that fills the queue
   afterwards.
+
+Flush engine beside a waiting completion (``pipeline_engine_takes_credit``)
+  In the model, zones A and B take turns appending one block and completing
+  it, and each completion evicts the other zone's dirty line, so pages queue
+  while no acknowledgement comes back. A flush-engine operation takes one of
+  the two credits left, and the back end then offers a completion. With one
+  credit free the completion cannot issue, and the engine issues again on
+  that credit. At full size, the bench's ``flush_credits`` run streams
+  back-to-back completions to one zone while the engine writes back dirty
+  lines of the same slice. With the engine of release 1.2 the slice took 311
+  commands and completions in 1000 cycles, and 56 with ``FLUSH_LOW`` at 0.
 
 Starvation in the pipeline (``pipeline_no_refused_record``)
   In the model, with a limit of one page, zone A appends one block and zone

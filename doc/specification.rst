@@ -249,17 +249,27 @@ for the count records its zone, if no other zone is recorded. While a zone is
 recorded, the other zones of the set are refused any append or write that
 needs a new page, and each zone so refused sets its waiting flag. An append or
 write of the recorded zone that needs no new page is admitted and leaves the
-record as it is.
+record as it is, unless it makes the zone full.
 
-The record passes on when the recorded zone is admitted with a new page, has
-an ok reset or a finish, or has a command answered with status 1 or 3 (over
-capacity, or a write off ``wp``). A command so answered can never be admitted,
-and its zone may send nothing more that would move the record. The record
+The record passes on when the recorded zone is admitted with a new page,
+becomes full, has an ok reset or a finish, or has a command answered with
+status 1, 2 or 3 (over capacity, zone full, or a write off ``wp``). A command
+so answered can never be admitted, and neither can any later append or write
+of a full zone, since the zone-full check comes before the reservation. Such a
+zone may send nothing more that would move the record. The record
 goes to the first waiting zone after the recorded one in the order of the
 zones' places in the set (place ``r + 1``, ``r + 2``, ``r + 3``, modulo 4),
 whose flag is cleared, and it is cleared only when no flag is set. The same
-three events of a waiting zone clear its flag. A waiting flag is therefore set
-only while a record stands.
+events of a waiting zone clear its flag. A waiting flag is therefore set
+only while a record stands, and a full zone holds neither the record nor a
+flag.
+
+A zone is made full by a finish, or by an admission that takes ``wp`` to
+``ZONE_CAP``. For a refused zone the admission needs no new page only when
+``ZONE_CAP`` has been lowered since its refusal. For example, a zone recorded
+at ``wp = 200`` for an append of 64 blocks, with ``ZONE_CAP`` then lowered to
+230, is admitted 30 blocks inside its page, becomes full and lets the record
+go there.
 
 This bounds every refused zone's wait. A zone refused at a page reservation is
 recorded at once or waits, and a waiting zone is recorded after at most three
@@ -338,7 +348,8 @@ Flush engine
 ~~~~~~~~~~~~
 
 The flush engine writes back dirty unpinned lines in issue slots that no other
-queue wants. It starts whenever the slice's dirty-line count is above
+queue wants, and never while a completion waits (see Boundary registers and
+issue). It starts whenever the slice's dirty-line count is above
 ``FLUSH_HIGH`` and stops when the count is at or below ``FLUSH_LOW`` and not
 above ``FLUSH_HIGH``, so with ``FLUSH_LOW`` at or above ``FLUSH_HIGH`` it runs
 down to ``FLUSH_HIGH``. The count takes an operation only after its S3, so the
@@ -399,11 +410,17 @@ holds:
    * - Fill
      - Both beats in and not yet issued, and one flush credit free
    * - Flush engine
-     - Engine running with a candidate line, one flush credit free, and no
-       other source ready
+     - Engine running with a candidate line, one flush credit free, the
+       completion register empty, and no other source ready
 
 Among the first four, issue is round robin, starting after the source granted
-last. The flush engine takes only slots that none of them wants. The response
+last. The flush engine takes only slots that none of them wants. A completion
+that has one credit free raises no request, so the engine is also held off
+while the completion register is full. Otherwise it would take the credit
+that the completion waits for, and it takes each credit as it comes back, so
+the completion could wait until the engine stops. A command or a lookup waits
+only for its response buffer, which the engine does not use, and a fill needs
+one credit, as the engine does, so either one is granted first. The response
 buffers have two entries each, so a response formed in S1 or S2 always finds
 room once the issue condition passed.
 

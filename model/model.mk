@@ -38,6 +38,16 @@ model_protocol_three_zones.source := model/zmc_protocol.m
 model_protocol_three_zones.edits := CHECK_BYSTANDER=true ZONES=3 MAP_CACHE=false WAYS=1
 model_protocol_three_zones.expect := pass
 
+# S3: ZONE_CAP lowered and raised between commands, so that an append can
+# fill a zone without a new page, without the map cache and flush path
+model_protocol_capacity.source := model/zmc_protocol.m
+model_protocol_capacity.edits := CHECK_BYSTANDER=true CAPACITY_WRITE=true MAP_CACHE=false WAYS=1
+model_protocol_capacity.expect := pass
+
+model_protocol_three_zones_capacity.source := model/zmc_protocol.m
+model_protocol_three_zones_capacity.edits := CHECK_BYSTANDER=true CAPACITY_WRITE=true ZONES=3 MAP_CACHE=false WAYS=1
+model_protocol_three_zones_capacity.expect := pass
+
 # R11: the back end's replace rule is not needed once every extent carries the full generation
 model_protocol_merge_always.source := model/zmc_protocol.m
 model_protocol_merge_always.edits := LIVES_RUN=true STORE_REPLACE=false
@@ -105,6 +115,13 @@ model_protocol_no_overcap_release.edits := OVERCAP_RELEASE=false
 model_protocol_no_overcap_release.expect := no zone refused for the record of a zone answered over capacity
 model_protocol_no_overcap_release.threads := 1
 
+# S3: the rule of release 1.1, which keeps the record and the flag of a zone
+# filled by an append that needs no new page, and over its status 2
+model_protocol_full_keeps_record.source := model/zmc_protocol.m
+model_protocol_full_keeps_record.edits := CHECK_BYSTANDER=true CAPACITY_WRITE=true MAP_CACHE=false WAYS=1 FULL_RELEASE=false
+model_protocol_full_keeps_record.expect := no zone refused for the record of a full zone
+model_protocol_full_keeps_record.threads := 1
+
 model_protocol_pin_when_idle.source := model/zmc_protocol.m
 model_protocol_pin_when_idle.edits := PIN_IN_FLIGHT_ONLY=false
 model_protocol_pin_when_idle.expect := completion found no unpinned way
@@ -149,13 +166,26 @@ model_pipeline_waiting_no_bypass.edits := WAITING_BYPASS=false
 model_pipeline_waiting_no_bypass.expect := S1 set flags differ from transaction order
 model_pipeline_waiting_no_bypass.threads := 1
 
+# Release 1.3: a completion waiting in its boundary register holds the flush
+# engine off. Lookups are left out, as in the capture run, to keep the time.
+model_pipeline_completion_waits.source := model/zmc_pipeline.m
+model_pipeline_completion_waits.edits := COMPLETION_REGISTER=true LOOKUPS=false
+model_pipeline_completion_waits.expect := pass
+
+# Release 1.3: the engine of release 1.2, which takes the one credit free
+model_pipeline_engine_takes_credit.source := model/zmc_pipeline.m
+model_pipeline_engine_takes_credit.edits := COMPLETION_REGISTER=true LOOKUPS=false ENGINE_YIELDS=false
+model_pipeline_engine_takes_credit.expect := flush engine took a credit that a waiting completion needs
+model_pipeline_engine_takes_credit.threads := 1
+
 model_runs := protocol_set protocol_lives pipeline protocol_bystander protocol_three_zones \
-  protocol_merge_always protocol_header_replace protocol_header_merge protocol_header_only \
+  protocol_capacity protocol_three_zones_capacity protocol_merge_always protocol_header_replace protocol_header_merge protocol_header_only \
   protocol_generation_wrap protocol_no_flush_ack protocol_no_refused_record \
   protocol_bystander_1_0 protocol_three_zones_1_0 protocol_three_zones_fixed_order \
-  protocol_no_overcap_release   protocol_pin_when_idle pipeline_odd_spacing pipeline_odd_spacing_lba \
+  protocol_no_overcap_release protocol_full_keeps_record protocol_pin_when_idle pipeline_odd_spacing pipeline_odd_spacing_lba \
   pipeline_credits_at_capture pipeline_one_completion_credit \
-  pipeline_page_credit_in_s1 pipeline_no_refused_record pipeline_waiting_no_bypass
+  pipeline_page_credit_in_s1 pipeline_no_refused_record pipeline_waiting_no_bypass \
+  pipeline_completion_waits pipeline_engine_takes_credit
 
 model_logs := $(foreach r,$(model_runs),$(MODEL_DIR)/zmc_$(r).log)
 

@@ -14,6 +14,11 @@ const
   -- S1 keeps a completion's page credit when its block is at dp
   KEEP_PAGE_CREDIT: true;
 
+  -- release 1.3: the flush engine is held off while a completion waits in
+  -- its boundary register, which the model has only with COMPLETION_REGISTER
+  ENGINE_YIELDS: true;
+  COMPLETION_REGISTER: false;
+
   -- internal checks of what each stage reads, off when a trace that ends at a port is wanted
   CHECK_STAGES: true;
 
@@ -131,8 +136,10 @@ var
   phase: 0..1;
   sinceIssue: 1..2;
 
-  -- back end: completions already sent
+  -- back end: completions already sent, and one waiting in the boundary
+  -- register (which block is left to the issue choice)
   issued: array[Slot] of array[Block] of boolean;
+  completionWaiting: boolean;
 
   -- host: offsets handed out in this life of each zone
   given: array[Slot] of Pointer;
@@ -434,7 +441,7 @@ begin
     end;
 
     -- an append that can never be admitted moves the record and clears its zone's flag
-    if FAIR_HANDOVER & word.state != Full & word.wp + op.count > ZONE_CAP then
+    if FAIR_HANDOVER & (word.state = Full | word.wp + op.count > ZONE_CAP) then
       f.waiting[op.slot] := false;
       if f.refused & f.refusedSlot = op.slot then
         releaseRecord(f, op.slot, word);
@@ -447,7 +454,10 @@ begin
       given[op.slot] := word.wp;
       word.state := (word.wp = ZONE_CAP ? Full : Open);
       f.reserved := f.reserved + need;
-      if f.refused & f.refusedSlot = op.slot & (need > 0 | !FAIR_HANDOVER) then
+      if FAIR_HANDOVER & word.state = Full then
+        f.waiting[op.slot] := false;
+      end;
+      if f.refused & f.refusedSlot = op.slot & (need > 0 | !FAIR_HANDOVER | word.state = Full) then
         releaseRecord(f, op.slot, word);
       end;
       for w: Way do
@@ -814,6 +824,11 @@ begin
     flags := three.flags;
   end;
 
+  -- A completion short of its second credit raises no request, so a
+  -- flush-engine operation would take the credit it waits for.
+  assert !(completionWaiting & credits < 2 & incoming.kind = FlushLine)
+    "flush engine took a credit that a waiting completion needs";
+
   -- credits taken at issue
   if CREDITS_AT_ISSUE then
     credits := credits - creditsFor(incoming.kind);
@@ -907,6 +922,7 @@ begin
   end;
   phase := 0;
   sinceIssue := 2;
+  completionWaiting := false;
 end;
 
 -- issue choices
@@ -954,7 +970,7 @@ end;
 
 ruleset w: Way do
   rule "issue flush engine"
-    canIssue(FlushLine)
+    canIssue(FlushLine) & !(ENGINE_YIELDS & completionWaiting)
   ==>
   var op: Op;
   begin
@@ -967,11 +983,12 @@ end;
 
 ruleset s: Slot; b: Block do
   rule "issue completion"
-    canIssue(Complete) & b < expectedWp(s) & !issued[s][b]
+    canIssue(Complete) & b < expectedWp(s) & !issued[s][b] & (completionWaiting | !COMPLETION_REGISTER)
   ==>
   var op: Op;
   begin
     issued[s][b] := true;
+    completionWaiting := false;
     newOp(op, Complete, s);
     op.block := b;
     clock(op);
@@ -1001,6 +1018,14 @@ ruleset s: Slot; p: PageIndex; gen: Generation do
     op.generation := gen;
     clock(op);
   end;
+end;
+
+rule "completion offered"
+  COMPLETION_REGISTER & !completionWaiting
+  & exists s: Slot do exists b: Block do b < expectedWp(s) & !issued[s][b] end end
+==>
+begin
+  completionWaiting := true;
 end;
 
 -- flush port and acknowledgement, between edges; sending and acknowledging

@@ -19,6 +19,11 @@ const
   -- off keeps the record with a zone whose host may send nothing else
   OVERCAP_RELEASE: true;
 
+  -- a zone that becomes full, or is answered zone full, lets go of the record
+  -- and its flag; off keeps them over an append that fills the zone without
+  -- a new page, and over status 2
+  FULL_RELEASE: true;
+
   -- handover to the next waiting zone after the recorded one, off meaning
   -- the waiting zone first in set order
   CYCLIC_HANDOVER: true;
@@ -35,6 +40,10 @@ const
   -- bounded wait also for a zone refused because another zone is recorded
   CHECK_BYSTANDER: false;
 
+  -- ZONE_CAP written between commands, to the end of the first page and back,
+  -- so that an append can fill a zone without taking a new page
+  CAPACITY_WRITE: false;
+
   -- sizes
   ZONES: (LIVES_RUN ? 1 : 2);
   WINDOW_BLOCKS: 4;
@@ -43,6 +52,7 @@ const
   PAGE_BLOCKS: 4;
   ZONE_PAGES: (LIVES_RUN ? 3 : 2);
   ZONE_CAP: ZONE_PAGES * PAGE_BLOCKS;
+  LOW_CAPACITY: PAGE_BLOCKS;
   ZONE_GROUPS: ZONE_PAGES * PAGE_EXTENTS;
   WAYS: 2;
   RESERVATION_LIMIT: 2;
@@ -145,6 +155,7 @@ var
   reserved: PageCount;
   refused: Refusal;
   waiting: array[Zone] of boolean;
+  capacity: Pointer;
   bystander: array[Zone] of Bystander;
   queue: array[QueueIndex] of QueueEntry;
 
@@ -563,7 +574,7 @@ begin
     need := 0;
     if word.state = Full then
       status := ZoneFull;
-    elsif word.wp + n > ZONE_CAP then
+    elsif word.wp + n > capacity then
       status := OverCapacity;
     elsif word.wp + n - word.dp > WINDOW_BLOCKS then
       status := WindowFull;
@@ -573,6 +584,8 @@ begin
         status := WindowFull;
         assert !refused.overcap
           "no zone refused for the record of a zone answered over capacity";
+        assert zone[refused.zone].state != Full
+          "no zone refused for the record of a full zone";
         assert !(bystander[z].valid & bystander[z].passes = ZONES - 1)
           "zone refused for another zone's record is recorded within ZONES-1 handovers";
         if FAIR_HANDOVER then
@@ -608,6 +621,15 @@ begin
       end;
     end;
 
+    -- a full zone, however it became full, holds neither the record nor a flag
+    if FAIR_HANDOVER & FULL_RELEASE & status = ZoneFull then
+      waiting[z] := false;
+      clearBystander(z);
+      if refused.valid & refused.zone = z then
+        releaseRecord(z);
+      end;
+    end;
+
     if status = Ok then
       for b: Block do
         if b >= word.wp & b < word.wp + n then
@@ -615,12 +637,16 @@ begin
         end;
       end;
       word.wp := word.wp + n;
-      word.state := (word.wp = ZONE_CAP ? Full : Open);
+      word.state := (word.wp = capacity ? Full : Open);
       reserved := reserved + need;
-      if need > 0 then
+      if need > 0 | FULL_RELEASE & word.state = Full then
         clearBystander(z);
       end;
-      if refused.valid & refused.zone = z & (need > 0 | !FAIR_HANDOVER) then
+      if FAIR_HANDOVER & FULL_RELEASE & word.state = Full then
+        waiting[z] := false;
+      end;
+      if refused.valid & refused.zone = z
+         & (need > 0 | !FAIR_HANDOVER | FULL_RELEASE & word.state = Full) then
         releaseRecord(z);
       end;
     end;
@@ -653,6 +679,7 @@ begin
     clearPage(transit[q]);
   end;
   clearPage(fill);
+  capacity := ZONE_CAP;
 
   -- With two zones the order cannot matter, so both places stay 0 and the
   -- zones stay interchangeable, which halves the states.
@@ -706,6 +733,17 @@ ruleset z: Zone do
     if refused.valid & refused.zone = z then
       releaseRecord(z);
     end;
+  end;
+end;
+
+-- register write of ZONE_CAP, which a core reset alone leaves as it is
+
+ruleset c: Pointer do
+  rule "capacity write"
+    CAPACITY_WRITE & (c = ZONE_CAP | c = LOW_CAPACITY) & c != capacity
+  ==>
+  begin
+    capacity := c;
   end;
 end;
 
