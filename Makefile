@@ -41,6 +41,8 @@ include tools/tools.mk
 -include eco/release_1_1.mk
 -include eco/eco2.mk
 -include eco/eco3.mk
+-include eco/release_1_3.mk
+-include eco/eco4.mk
 
 # Defaults that the flow's fragment may override
 SYNTH_SDC_zmc_slice ?= constraints/zmc_slice_func.sdc
