@@ -57,7 +57,7 @@ PLACED_DEF_zmc_top ?= $(BUILD)/zmc_top/4_place.def
 FLOW_CI_STEPS ?=
 CI_EXTRA_STEPS ?=
 SIGNOFF_CORES ?= $(TOOL_THREADS)
-SIGNOFF_CI_CORES ?= 6
+SIGNOFF_CI_CORES ?= 4
 # --record renews runs/signoff.csv (make signoff SIGNOFF_RECORD=--record)
 SIGNOFF_RECORD ?=
 
@@ -117,11 +117,12 @@ $(BUILD)/%/equiv.sha256: $$(LAST_NETLIST_$$*) $(BUILD)/%/synth/synth.v FORCE
 $(BUILD)/%/equiv/status.txt: $(BUILD)/%/equiv.sha256
 	$(call prove_equal,$(or $(TOP_NAME_$*),$*),$(@D),$(BUILD)/$*/synth/sources.f,$(BUILD)/$*/synth/liberty.f,$(LAST_NETLIST_$*),$(BUILD)/$*/synth/stages,$(CLOCKS_$*),$(BOXES_$*),$(EQUIV_SCAN_$*))
 
-# Sign-off checks that need only the sources
-# Both levels side by side: mutants take most of the time.
+# Sign-off checks that need only the sources, on every configuration whose
+# RTL CI builds, side by side: mutants take most of the time.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
+SIGNOFF_CI_LEVELS += $(LEVELS)
 signoff-ci:
-	$(MAKE) --no-print-directory -j 2 $(addprefix signoff-ci-,$(LEVELS))
+	$(MAKE) --no-print-directory -j $(words $(SIGNOFF_CI_LEVELS)) $(addprefix signoff-ci-,$(SIGNOFF_CI_LEVELS))
 
 signoff-ci-%: FORCE
 	signoff run signoff/$*.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff_ci/$* -j $(SIGNOFF_CI_CORES)

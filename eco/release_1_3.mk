@@ -136,9 +136,10 @@ gate-resets-1.3: $(R13_PATCHED) $(R13_GATE_TOP) $(R13_GATE_SLICE)
 
 # The delivered RTL in CI: its model, its bench with the new runs failing on
 # release 1.1's RTL, and the sign-off command's source checks on both of its
-# configurations
+# configurations, which run beside release 1.0's in make signoff-ci
 .PHONY: signoff-ci-1.3
 signoff-ci-1.3:
 	$(MAKE) --no-print-directory -j 2 signoff-ci-zmc_slice_eco4 signoff-ci-zmc_top_eco4
 signoff-ci-zmc_slice_eco4 signoff-ci-zmc_top_eco4: $(R13_PATCHED)
-CI_EXTRA_STEPS += model-1.3 bench-1.3 bench-new-on-1.1 signoff-ci-1.3
+SIGNOFF_CI_LEVELS += zmc_slice_eco4 zmc_top_eco4
+CI_EXTRA_STEPS += model-1.3 bench-1.3 bench-new-on-1.1
