@@ -40,7 +40,9 @@ asynchronous clock. In shift mode both clocks run at 100 MHz with
 
 Inside the block the core trunk is balanced to the slices' registers, so the
 block's clock insertion delay is that of its registers, taken from its timing
-views at each corner.
+views at each corner. The views count no driver on any input, the clocks
+included: the insertion delay and every arc start at the port with an ideal
+edge, and the chip's own clock and data drivers come on top.
 
 
 Reset sequencing
@@ -242,8 +244,9 @@ the same in both, and the slice's abstract is identical.
        over its outline.
    * - ``*_slow.lib``, ``*_fast.lib``, ``*_typical.lib``
      - Timing views at SS, FF and TT, each written in a session with its
-       corner alone, from the extracted parasitics, with the scan enable
-       left free so that one view serves both modes. The ``eco`` views are
+       corner alone, from the extracted parasitics and the ``func``
+       constraints without their driving cell, with the scan enable left free
+       so that one view serves both modes. The ``eco`` views are
        timed with the updated kit.
    * - ``6_final.v``
      - Final netlist without fill and tap cells
