@@ -140,6 +140,7 @@ gate-resets-1.3: $(R13_PATCHED) $(R13_GATE_TOP) $(R13_GATE_SLICE)
 .PHONY: signoff-ci-1.3
 signoff-ci-1.3:
 	$(MAKE) --no-print-directory -j 2 signoff-ci-zmc_slice_eco4 signoff-ci-zmc_top_eco4
-signoff-ci-zmc_slice_eco4 signoff-ci-zmc_top_eco4: $(R13_PATCHED)
+# Their corners read the derived kit of the update
+signoff-ci-zmc_slice_eco4 signoff-ci-zmc_top_eco4: $(R13_PATCHED) $(KIT_UPDATE)/banned_cells.txt
 SIGNOFF_CI_LEVELS += zmc_slice_eco4 zmc_top_eco4
 CI_EXTRA_STEPS += model-1.3 bench-1.3 bench-new-on-1.1
