@@ -19,7 +19,8 @@ import re
 import sys
 
 WORDS = 64
-MASK = (1 << 64) - 1
+BITS = 64
+MASK = (1 << BITS) - 1
 MIN_SPLIT = 16
 INVERTER = "INVx1_ASAP7_75t_R"
 
@@ -278,7 +279,12 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--prefix", default="eco2")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--bits", type=int, default=64,
+                        help="patterns in each of the simulation's words")
     args = parser.parse_args()
+    global BITS, MASK
+    BITS = args.bits
+    MASK = (1 << BITS) - 1
 
     cells = read_liberty(args.liberty)
     old = Netlist(args.old, cells)
@@ -297,11 +303,11 @@ def main():
         if name not in patterns:
             words = []
             for word in range(WORDS):
-                value = generator.getrandbits(64)
+                value = generator.getrandbits(BITS)
                 if word % 4 == 1:
-                    value |= generator.getrandbits(64) | generator.getrandbits(64)
+                    value |= generator.getrandbits(BITS) | generator.getrandbits(BITS)
                 elif word % 4 == 3:
-                    value &= generator.getrandbits(64) & generator.getrandbits(64)
+                    value &= generator.getrandbits(BITS) & generator.getrandbits(BITS)
                 words.append(value)
             patterns[name] = tuple(words)
         return patterns[name]
@@ -348,7 +354,7 @@ def main():
         if instance and not layout.boundary(instance):
             value = layout_sim.value(net)
             ones = sum(bin(word).count("1") for word in value)
-            if MIN_SPLIT <= ones <= 64 * WORDS - MIN_SPLIT:
+            if MIN_SPLIT <= ones <= BITS * WORDS - MIN_SPLIT:
                 signatures.setdefault(value, (instance, pin))
                 complements.setdefault(tuple(~word & MASK for word in value), (instance, pin))
     # Structural matches are exact, so rare conditions are taken from the

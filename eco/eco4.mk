@@ -29,10 +29,13 @@ EQUIV_SCAN_zmc_slice_eco4 := 1
 equiv-slice-eco4: $(BUILD)/zmc_slice_eco4/equiv/status.txt
 
 # The patch: the changed registers' cones of the new netlist against release
-# 1.1's netlist, whose logic release 1.2's layout keeps
+# 1.1's netlist, whose logic release 1.2's layout keeps. The engine's change
+# alters register inputs only when no other request is raised and a
+# completion waits, which 64 patterns a word missed for 82 of them, so each
+# word holds 4096.
 $(SLICE_ECO4)/patch.tcl: eco/cone_patch.py $(SLICE_ECO4)/synth/synth.v $(SLICE_ECO2)/synth/synth.v $(SLICE_ECO3)/6_final.v
 	python3 eco/cone_patch.py --old $(SLICE_ECO2)/synth/synth.v --new $(SLICE_ECO4)/synth/synth.v \
-	  --layout $(SLICE_ECO3)/6_final.v --liberty $$(cat $(SLICE_ECO4)/synth/liberty.f) --prefix eco4 --out $@.new \
+	  --layout $(SLICE_ECO3)/6_final.v --liberty $$(cat $(SLICE_ECO4)/synth/liberty.f) --prefix eco4 --bits 4096 --out $@.new \
 	  > $(SLICE_ECO4)/patch.log || { tail -n 5 $(SLICE_ECO4)/patch.log; rm -f $@.new; exit 1; }
 	mv $@.new $@
 	head -n 1 $(SLICE_ECO4)/patch.log
