@@ -155,13 +155,13 @@ ci:
 	[ $$failed -eq 0 ]
 
 # Full sign-off of every level, block first, before and after the kit-update
-# ECO, and release 1.1. The flow's fragment gives each level's final views as
-# FINAL_<level>, and own checks as SIGNOFF_SCRIPTS; the ECO fragments add
+# ECO, and releases 1.1 to 1.3. The flow's fragment gives each level's final
+# views as FINAL_<level>, and own checks as SIGNOFF_SCRIPTS; the ECO fragments add
 # their levels and checks. The level runs come first, so that with make -j 3
 # the three runs of one level go side by side. At most two top runs share the
 # machine, since three together need more memory than it has.
-signoff: $(addprefix signoff-,$(LEVELS) $(ECO_LEVELS) $(ECO2_LEVELS) $(ECO3_LEVELS)) \
-  $(SIGNOFF_SCRIPTS) $(ECO_SCRIPTS) $(ECO2_SCRIPTS) $(ECO3_SCRIPTS)
+signoff: $(addprefix signoff-,$(LEVELS) $(ECO_LEVELS) $(ECO2_LEVELS) $(ECO3_LEVELS) $(ECO4_LEVELS)) \
+  $(SIGNOFF_SCRIPTS) $(ECO_SCRIPTS) $(ECO2_SCRIPTS) $(ECO3_SCRIPTS) $(ECO4_SCRIPTS)
 
 signoff-zmc_top: signoff-zmc_slice
 signoff-zmc_top_eco2: | signoff-zmc_top
@@ -169,6 +169,7 @@ signoff-zmc_top_eco2: | signoff-zmc_top
 # would add the 1.0 runs to a run of release 1.2 alone.
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 signoff-zmc_top_eco3: | signoff-zmc_top_eco
+signoff-zmc_top_eco4: | signoff-zmc_top_eco2
 endif
 
 signoff-%: $$(FINAL_$$*) FORCE
@@ -178,7 +179,7 @@ signoff-%: $$(FINAL_$$*) FORCE
 # open and compare the main figures with runs/signoff.csv, so the record is
 # written by an earlier run (make signoff SIGNOFF_RECORD=--record).
 .PHONY: release
-release: $(addprefix release-,$(LEVELS) $(ECO_LEVELS) $(ECO2_LEVELS) $(ECO3_LEVELS))
+release: $(addprefix release-,$(LEVELS) $(ECO_LEVELS) $(ECO2_LEVELS) $(ECO3_LEVELS) $(ECO4_LEVELS))
 
 release-zmc_top: release-zmc_slice
 release-zmc_top_eco: release-zmc_slice_eco
