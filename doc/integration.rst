@@ -364,3 +364,28 @@ The slice uses 62.7% of its rows, down from 64.5%, and still misses the 62%
 of a fresh floorplan by 44 um2 of cells (runs/area_recovery_1.rst). The change
 counts are the sign-off's frozen-check figures of ``zmc_slice_eco3`` and
 ``zmc_top_eco3`` against release 1.1's routed databases.
+
+
+Release 1.3
+-----------
+
+Release 1.3 mends two rules of the slice (ZMC interface, Page reservations
+and Flushes): a zone that becomes full, or whose command is answered with
+status 2, lets go of its set's refused-zone record and its waiting flag, and
+the flush engine no longer issues while a completion waits in its boundary
+register. It is a functional ECO of the slice on release 1.2's routed
+database under the updated kit, and the top is release 1.2's top timed again
+with the slice's new views. For chip integration:
+
+* Outline, pins, pin order, macros and both abstracts are those of release
+  1.2, and the slice's LEF is byte for byte the frozen one.
+* The timing views, netlists, SPEF and GDS of both levels are issued again in
+  ``build/handoff/release_1_3``. Port budgets and constraints are unchanged.
+* Scan chains keep release 1.1's order and lengths. The slice's chain report
+  is ``build/zmc_slice_eco4/reports/scan_chains.txt``, equal to release 1.1's.
+* The ECO added no flop. It replaced the input cones of 167 registers of the
+  slice's ingress, map cache, zone state and flush queue, and repair resized
+  or buffered about 2,400 cells around them.
+
+The slice uses 63.5% of its rows, against release 1.2's 62.7% and the 62% of
+a fresh floorplan (runs/release_1_3_eco.rst).
