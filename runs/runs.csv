@@ -56,3 +56,7 @@ area_recovery_1_top,2026-12-24,f115d8c,zmc_top,1.2 ECO to GDS,20.1,0.0,13.4,0,0,
 signoff_1_2_slice_eco3,2026-12-24,f115d8c,zmc_slice,1.2 ECO sign-off PASS,15.2,0.0,7.9,0,0,3784.5,26034
 signoff_clean_5_slice_eco3,2026-12-24,af7206b,zmc_slice,1.2 ECO sign-off PASS,15.2,0.0,7.9,0,0,3784.5,26034
 signoff_clean_5_top_eco3,2026-12-24,af7206b,zmc_top,1.2 ECO sign-off PASS,24.2,0.0,13.3,0,0,6344.2,45968
+release_1_3_eco_slice,2026-12-25,ff49580,zmc_slice,1.3 ECO to GDS,15.6,0.0,7.8,0,0,3874.0,27933
+release_1_3_eco_top,2026-12-25,ff49580,zmc_top,1.3 ECO to GDS,24.0,0.0,13.4,0,0,,58851
+signoff_clean_6_slice_eco4,2026-12-25,ff49580,zmc_slice,1.3 ECO sign-off PASS,26.4,0.0,6.8,0,0,3832.4,26500
+signoff_clean_6_top_eco4,2026-12-25,ff49580,zmc_top,1.3 ECO sign-off PASS,24.2,0.0,13.3,0,0,6344.4,45970

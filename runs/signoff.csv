@@ -79,6 +79,27 @@ zmc_slice_eco3,setup_slack_ns,0.01516
 zmc_slice_eco3,synth_cells,22025
 zmc_slice_eco3,timed_endpoints,21680
 zmc_slice_eco3,wire_length_um,241380
+zmc_slice_eco4,bench_append_latency_cycles,8
+zmc_slice_eco4,bench_bystander_worst_other_pages,3
+zmc_slice_eco4,bench_bystander_worst_retries,4
+zmc_slice_eco4,bench_idle_end_ns,37318
+zmc_slice_eco4,bench_idle_start_ns,35578
+zmc_slice_eco4,bench_load_end_ns,5907
+zmc_slice_eco4,bench_load_start_ns,2425
+zmc_slice_eco4,bench_slice_ops_per_kcycle,500
+zmc_slice_eco4,bench_slice_ops_with_fills_per_kcycle,410
+zmc_slice_eco4,cell_area_um2,3832.44
+zmc_slice_eco4,core_area_um2,14249.4
+zmc_slice_eco4,die_area_um2,14772.9
+zmc_slice_eco4,excepted_endpoints,0
+zmc_slice_eco4,exceptions,2
+zmc_slice_eco4,hold_slack_ns,0.006768
+zmc_slice_eco4,period_ns,0.87
+zmc_slice_eco4,power_mw,60.1338
+zmc_slice_eco4,setup_slack_ns,0.026405
+zmc_slice_eco4,synth_cells,22063
+zmc_slice_eco4,timed_endpoints,21680
+zmc_slice_eco4,wire_length_um,251227
 zmc_top,bench_append_latency_cycles,8
 zmc_top,bench_idle_end_ns,37318
 zmc_top,bench_idle_start_ns,35578
@@ -167,3 +188,26 @@ zmc_top_eco3,setup_slack_ns,0.024248
 zmc_top_eco3,synth_cells,23978
 zmc_top_eco3,timed_endpoints,42726
 zmc_top_eco3,wire_length_um,757902
+zmc_top_eco4,bench_append_latency_cycles,8
+zmc_top_eco4,bench_bystander_worst_other_pages,3
+zmc_top_eco4,bench_bystander_worst_retries,4
+zmc_top_eco4,bench_idle_end_ns,37318
+zmc_top_eco4,bench_idle_start_ns,35578
+zmc_top_eco4,bench_load_end_ns,5907
+zmc_top_eco4,bench_load_start_ns,2425
+zmc_top_eco4,bench_slice_ops_per_kcycle,500
+zmc_top_eco4,bench_slice_ops_with_fills_per_kcycle,410
+zmc_top_eco4,cell_area_um2,6344.37
+zmc_top_eco4,core_area_um2,177060
+zmc_top_eco4,die_area_um2,178993
+zmc_top_eco4,die_aspect,2
+zmc_top_eco4,excepted_endpoints,8
+zmc_top_eco4,exceptions,8
+zmc_top_eco4,hold_slack_ns,0.01328
+zmc_top_eco4,max_delays_ns,2.61
+zmc_top_eco4,period_ns,0.87
+zmc_top_eco4,power_mw,489.743
+zmc_top_eco4,setup_slack_ns,0.024248
+zmc_top_eco4,synth_cells,23978
+zmc_top_eco4,timed_endpoints,42726
+zmc_top_eco4,wire_length_um,757903

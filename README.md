@@ -32,22 +32,32 @@ levels, the kit-update ECO, release 1.1 and release 1.2's area recovery, and
 ran the sign-off of the two 1.2 configurations and every script of the
 project on the 1.2 layouts, in 2 h 37 min (make exit 0).
 
-| level | 1.0 pre-update | 1.0 ECO, updated kit | 1.1 ECO, fair reservations | 1.2 ECO, area recovery |
-|---|---|---|---|---|
-| `zmc_slice` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| `zmc_top` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+The release 1.3 column comes from clean run 6 (runs/signoff_clean_6.rst):
+one `make -j 3 -k signoff-1.3 handoff SIGNOFF_CORES=8 SIGNOFF_RECORD=--record`
+of commit ff49580 in a fresh clone with an empty build folder, from 07:33:07
+to 08:43:20 on 2026-12-25 (1 h 10 min) UTC (make exit 0). It rebuilt both levels and every ECO up to
+release 1.3's, ran the sign-off of the two 1.3 configurations and every
+script of the project on the 1.3 layouts, and issued every hand-off set
+again.
 
-Every script of the project passes on all four sets of layouts: flat timing
+| level | 1.0 pre-update | 1.0 ECO, updated kit | 1.1 ECO, fair reservations | 1.2 ECO, area recovery | 1.3 ECO, full zone and flush slots |
+|---|---|---|---|---|---|
+| `zmc_slice` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| `zmc_top` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+
+Every script of the project passes on all five sets of layouts: flat timing
 in both modes, floorplan and route checks, SLVT share, idle power, drop sum,
-four-state and gate-level reset runs (with the new `bystander` phase on
-1.1 and 1.2), scan shift through all 25 chains, the kit-update check and the
-banned-cell count. The one exception is the slice's utilization on 1.2
-(62.7% against 62%), which the floorplan check reports as a miss listed in
-`signoff/pending`.
+four-state and gate-level reset runs (with the `bystander` phase on 1.1 to
+1.3), scan shift through all 25 chains, the kit-update check and the
+banned-cell count. The exceptions are the slice's utilization on 1.2 (62.7%)
+and 1.3 (63.5%) against 62%, which the floorplan check reports as misses
+listed in `signoff/pending`.
 
 ![Release 1.1 slice: the ECO's new gates (green) and new flops (yellow)](doc/figures/zmc_slice_eco2.png)
 
 ![Release 1.2 slice: cells that took a smaller drive or higher Vt (green) and the new hold cells and buffers (yellow)](doc/figures/zmc_slice_eco3.png)
+
+![Release 1.3 slice: the ECO's 469 new gates (green) over release 1.2's layout](doc/figures/zmc_slice_eco4.png)
 
 **Release 1.0.** `signoff run --release` then passed on all four
 configurations, on the clean run's build with `runs/signoff.csv` as that
@@ -69,12 +79,14 @@ supply bar stood 37 nm from signal wires ending on the macro's pins. The
 grid step now keeps supply vias 0.15 um from a macro's pin stubs, and the
 floorplan check holds every macro to it.
 
-`.ci/run` in a fresh clone of af7206b with an empty HOME passed all 20
-steps of `make ci` (1485 s, 18:55 to 19:20 UTC on 2026-12-24); the commits
-after it change only documents and records. The RTL is frozen
-(runs/rtl_freeze.rst). What is open is listed under "Open items" below;
-`signoff/pending` holds one row of the project's own,
-`slice_utilization_1_2`, and no row of a sign-off check.
+`.ci/run` in a fresh clone of ff49580 with an empty HOME passed all 24
+steps of `make ci` (1282 s, 07:35 to 07:57 UTC on 2026-12-25, beside clean
+run 6 on the same machine); the commits after it change the whole-sign-off
+targets, documents and records only. The RTL is frozen
+(runs/rtl_freeze.rst); releases change it only through patches of a copy.
+What is open is listed under "Open items" below; `signoff/pending` holds two
+rows of the project's own, `slice_utilization_1_2` and
+`slice_utilization_1_3`, and no row of a sign-off check.
 
 **Release 1.1.** Release 1.1 fixes review row S3 (fair page reservations
 between the zones of a set) as a functional ECO on release 1.0's ECO
@@ -122,8 +134,34 @@ the clean run's build with `runs/signoff.csv` as that run wrote it: SIGNOFF
 PASS zmc_slice_eco3 (30 passed) and zmc_top_eco3 (31 passed), nothing
 open, every recorded figure within 2% (runs/release_1_2.rst). Release 1.2 is
 the commit that records these runs, and rests on clean run 5 of af7206b.
-Releases 1.0 and 1.1 stay buildable and signed off as they were; `make
-signoff` now holds all eight configurations.
+Releases 1.0 and 1.1 stay buildable and signed off as they were.
+
+**Release 1.3.** Release 1.3 mends two faults of release 1.2's RTL (design
+review rows F1 and F2): a zone that becomes full, or whose command is answered
+with status 2, now lets go of its set's refused-zone record and its waiting
+flag, and the flush engine no longer takes the flush credit that a waiting
+completion needs. Both mends and their bench runs `test=full_zone` and
+`test=flush_credits` are in `eco/full_zone_flush_slots.patch`, applied after
+release 1.1's patch; both runs fail on the 1.2 RTL (`make bench-new-on-1.1`)
+and pass on 1.3, and the reference and protocol models carry the new rules
+with runs that fail on the old ones. The layout is a functional ECO on release
+1.2's routed databases (`make eco4`, runs/release_1_3_eco.rst): 167 register
+inputs of the slice take new cones (469 gates in, 435 swept, no new flop), and
+the patched netlist is proved equal to the 1.3 RTL.
+`signoff/zmc_slice_eco4.toml` gives SIGNOFF PASS with 29 passed (setup +26.4
+ps, hold +6.8 ps, drop 0.872%; 901 cells added, 435 removed, 1,851 resized,
+330 moved and 12,252 nets rerouted against release 1.2),
+`signoff/zmc_top_eco4.toml` gives SIGNOFF PASS with 30 passed (setup +24.2 ps,
+hold +13.3 ps, drop 1.705%; drop sum 2.577%; 2 cells added and 9 nets
+rerouted, the top's repair for the slice's new views). `signoff run --release`
+then passed on the slice on the clean run's build (SIGNOFF PASS
+zmc_slice_eco4, 30 passed, record 23 of 23), and the top's release run is
+recorded in runs/release_1_3.rst. Release 1.3 also writes the top's timing
+views without the input driver (they came out byte for byte the same, see
+doc/integration.rst, Clocks), gives the routed top the same slack check as the
+slice in CI (`make top-route-check`), and has CI run the 1.3 RTL's model
+tests, bench and the sign-off command's source checks on both 1.3
+configurations. `make signoff` now holds all ten configurations.
 
 ## Targets and results
 
@@ -132,36 +170,36 @@ Setup and hold are the sign-off's `slack` figures (every mode, SS and FF,
 `flow/checks/` and `eco/`; runs are recorded in `runs/` (`runs/runs.csv`,
 one record a run).
 
-| target | limit | 1.0 pre-update | 1.0 ECO, updated kit | 1.1 ECO, fair reservations | 1.2 ECO, area recovery |
-|---|---|---|---|---|---|
-| setup slack, slice | >= 0 at 870 ps | +33.8 ps | +30.8 ps | +14.3 ps | +15.2 ps |
-| hold slack, slice | >= 0 | +6.9 ps | +7.7 ps | +9.0 ps | +7.9 ps |
-| setup slack, top | >= 0 at 870 ps | +29.8 ps | +24.2 ps | +24.2 ps | +24.2 ps |
-| hold slack, top | >= 0 | +9.7 ps | +13.3 ps | +13.3 ps | +13.3 ps |
-| flat timing across the hierarchy, func | >= 0 | setup +26.0 ps, hold +6.9 ps | setup +18.5 ps, hold +8.2 ps | setup +4.1 ps, hold +9.0 ps | setup +6.1 ps, hold +8.1 ps |
-| flat timing across the hierarchy, shift | >= 0 | setup +638.0 ps, hold +12.0 ps | setup +627.6 ps, hold +14.5 ps | setup +627.6 ps, hold +14.5 ps | setup +627.6 ps, hold +14.5 ps |
-| operations accepted per slice per 1000 cycles | >= 500 | 500 | 500 | 500 | 500 |
-| uncontended append latency | <= 9 cycles | 8 | 8 | 8 | 8 |
-| SLVT share of cells | <= 35% | slice 5.3%, top 8.8% | slice 5.2%, top 8.3% | slice 5.4%, top 8.3% | slice 3.9%, top 8.3% |
-| idle standard-cell power of the block | <= 15% of full load | 4.13% | 4.07% | 3.85% | 3.84% |
-| static IR drop, slice + top | <= 3% (1.0% + 2.0%) | 2.553% (slice 0.872%, top 1.681%) | 2.555% (slice 0.872%, top 1.683%) | 2.575% (slice 0.872%, top 1.703%) | 2.572% (slice 0.872%, top 1.700%) |
-| banned cells of the kit update | none | 207 (27 a slice, 180 top) | 0 | 0 | 0 |
-| slice die area | <= 14,780 um2 | 14,773 um2 (135.432 x 109.08 um) | same | same | same |
-| top die area and aspect | <= 179,000 um2, 1.99 to 2.01 | 178,993 um2, 2.0 (598.32 x 299.16 um) | same | same | same |
-| slice utilization (cells and taps over free core) | 62% | 61.5% | 61.5% | 64.5% | 62.7% (over the target, see Open items) |
-| channels between slices | <= 12 um | 10.008 um | same | same | same |
-| line and branch coverage | >= 90% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% |
-| scan shift through every chain | all | 8 slice and 17 top chains | 8 and 17 | 8 and 17 | 8 and 17 |
-| placed instances (cells and taps, no fill) | about 320,000 (estimate) | 26,603 a slice, 58,645 top, 271,469 in all | 26,609 a slice, 58,833 top, 271,705 in all | 27,736 a slice, 58,843 top, 280,731 in all | 27,467 a slice, 58,849 top, 278,585 in all |
+| target | limit | 1.0 pre-update | 1.0 ECO, updated kit | 1.1 ECO, fair reservations | 1.2 ECO, area recovery | 1.3 ECO, full zone and flush slots |
+|---|---|---|---|---|---|---|
+| setup slack, slice | >= 0 at 870 ps | +33.8 ps | +30.8 ps | +14.3 ps | +15.2 ps | +26.4 ps |
+| hold slack, slice | >= 0 | +6.9 ps | +7.7 ps | +9.0 ps | +7.9 ps | +6.8 ps |
+| setup slack, top | >= 0 at 870 ps | +29.8 ps | +24.2 ps | +24.2 ps | +24.2 ps | +24.2 ps |
+| hold slack, top | >= 0 | +9.7 ps | +13.3 ps | +13.3 ps | +13.3 ps | +13.3 ps |
+| flat timing across the hierarchy, func | >= 0 | setup +26.0 ps, hold +6.9 ps | setup +18.5 ps, hold +8.2 ps | setup +4.1 ps, hold +9.0 ps | setup +6.1 ps, hold +8.1 ps | setup +12.3 ps, hold +7.1 ps |
+| flat timing across the hierarchy, shift | >= 0 | setup +638.0 ps, hold +12.0 ps | setup +627.6 ps, hold +14.5 ps | setup +627.6 ps, hold +14.5 ps | setup +627.6 ps, hold +14.5 ps | setup +627.6 ps, hold +14.5 ps |
+| operations accepted per slice per 1000 cycles | >= 500 | 500 | 500 | 500 | 500 | 500, and 498 in any 1000-cycle window at the ports with the flush engine running |
+| uncontended append latency | <= 9 cycles | 8 | 8 | 8 | 8 | 8 |
+| SLVT share of cells | <= 35% | slice 5.3%, top 8.8% | slice 5.2%, top 8.3% | slice 5.4%, top 8.3% | slice 3.9%, top 8.3% | slice 10.1%, top 8.3% |
+| idle standard-cell power of the block | <= 15% of full load | 4.13% | 4.07% | 3.85% | 3.84% | 4.00% |
+| static IR drop, slice + top | <= 3% (1.0% + 2.0%) | 2.553% (slice 0.872%, top 1.681%) | 2.555% (slice 0.872%, top 1.683%) | 2.575% (slice 0.872%, top 1.703%) | 2.572% (slice 0.872%, top 1.700%) | 2.577% (slice 0.872%, top 1.705%) |
+| banned cells of the kit update | none | 207 (27 a slice, 180 top) | 0 | 0 | 0 | 0 |
+| slice die area | <= 14,780 um2 | 14,773 um2 (135.432 x 109.08 um) | same | same | same | same |
+| top die area and aspect | <= 179,000 um2, 1.99 to 2.01 | 178,993 um2, 2.0 (598.32 x 299.16 um) | same | same | same | same |
+| slice utilization (cells and taps over free core) | 62% | 61.5% | 61.5% | 64.5% | 62.7% (over the target, see Open items) | 63.5% (over the target, see Open items) |
+| channels between slices | <= 12 um | 10.008 um | same | same | same | same |
+| line and branch coverage | >= 90% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% |
+| scan shift through every chain | all | 8 slice and 17 top chains | 8 and 17 | 8 and 17 | 8 and 17 | 8 and 17 |
+| placed instances (cells and taps, no fill) | about 320,000 (estimate) | 26,603 a slice, 58,645 top, 271,469 in all | 26,609 a slice, 58,833 top, 271,705 in all | 27,736 a slice, 58,843 top, 280,731 in all | 27,467 a slice, 58,849 top, 278,585 in all | 27,933 a slice, 58,851 top, 282,315 in all |
 
 The placed instances fall short of the planned 320,000 because the estimate
 assumed wider datapaths than the RTL has; `WINDOW_BLOCKS` is at its largest
 value, and the design is neither padded nor cut.
 
-The three ECOs changed, by the sign-off's frozen check, each against the
+The four ECOs changed, by the sign-off's frozen check, each against the
 databases it started from (the kit update against the pre-update layouts,
-release 1.1 against release 1.0's ECO layouts, release 1.2 against release
-1.1's):
+release 1.1 against release 1.0's ECO layouts, each later release against
+the one before):
 
 | ECO | level | cells added | removed | resized | moved | nets rerouted |
 |---|---|---|---|---|---|---|
@@ -171,6 +209,8 @@ release 1.1 against release 1.0's ECO layouts, release 1.2 against release
 | 1.1 fair reservations | `zmc_top` | 10 | 0 | 0 | 0 | 26 |
 | 1.2 area recovery | `zmc_slice` | 711 | 980 | 3,916 | 174 | 10,895 |
 | 1.2 area recovery | `zmc_top` | 6 | 0 | 2 | 0 | 22 |
+| 1.3 full zone and flush slots | `zmc_slice` | 901 | 435 | 1,851 | 330 | 12,252 |
+| 1.3 full zone and flush slots | `zmc_top` | 2 | 0 | 0 | 0 | 9 |
 
 Release 1.2 changed a slice's cell power a little: full-load cell power from
 10.46 to 10.37 mW, leakage from 1.312 to 1.308 mW and idle cell power from
@@ -178,7 +218,15 @@ Release 1.2 changed a slice's cell power a little: full-load cell power from
 block's full-load cell power went from 92.42 to 91.75 mW and its idle power
 from 3.85% to 3.84% of it.
 
-The run records are runs/signoff_clean_5.rst (release 1.2's clean run),
+Release 1.3 raised a slice's full-load cell power from 10.37 to 10.55 mW,
+its leakage from 1.308 to 1.329 mW and its idle cell power from 0.153 to
+0.178 mW, mostly through the SLVT cells that repair took (3.9% to 10.1% of
+the slice's cells). The block's full-load cell power is 93.15 mW and its idle
+power 4.00% of it.
+
+The run records are runs/signoff_clean_6.rst and runs/release_1_3_eco.rst
+(release 1.3's clean run, and its faults, patch and ECO), runs/release_1_3.rst (its release runs),
+runs/signoff_clean_5.rst (release 1.2's clean run),
 runs/area_recovery_1.rst (its area table, trials and ECO),
 runs/signoff_clean_4.rst (the latest clean run of all six 1.0 and 1.1 configurations in one make), runs/signoff_clean_2.rst (the 1.0 clean run; runs/signoff_clean_1.rst was the first, with the DRC fault),
 runs/eco_1.rst (the ECO) and runs/top_route_3.rst (the top's layout).
@@ -197,6 +245,29 @@ runs/eco_1.rst (the ECO) and runs/top_route_3.rst (the top's layout).
   drive. A joint coding of a set's record and waiting flags would save about
   23 um2 and was not tried. Release 1.1's slice stays at 64.5%, held by its
   ECO floorplan check to the 70% placement density.
+- Release 1.3's slice is at 63.5% of its rows, 91 um2 over the 62% target
+  (`signoff/pending`, `slice_utilization_1_3`): the ECO's 428 gates and the
+  repair of a first round that missed setup by 31 ps added 48 um2 to release
+  1.2's slice. No area recovery was run after it.
+- A fill can still take the one flush credit that a waiting completion needs,
+  by the same two-against-one rule that the engine had. The rate rule holds
+  only with no fill offered, so no rule is broken, but a stream of fills that
+  evict dirty lines could hold a completion back for a while; no run checks
+  it.
+- While completions stream back to back, the flush engine now gets no issue
+  slot, so the dirty count falls only through evictions until the stream
+  pauses. The interface leaves the engine's timing free, and nothing stalls.
+- Counted at the ports, a 1000-cycle window can hold 498 operations at the
+  full rate, because the boundary registers let the ports run two transfers
+  ahead of the issue slots; the flush-credit run allows those two and the
+  interface's Throughput section says so.
+- In release 1.3 a full zone always lets go of its record on the admission
+  that fills it, so the status 2 term of the release, which the rule names,
+  is never the first to act and a mutant of it alone would survive. The
+  sign-off's mutant draw did not pick it. Its draw of the tops left mutant 6
+  (bit 1 of the zone state's open code forced to 1): state 3 is read as open
+  by every reader of the state, so no output can differ and no test can kill
+  it. The slices leave control mutants 96, 104 and 106 as in release 1.2.
 - The slice flow's stage keys are written through one temporary file name,
   so two make runs started at once in the same checkout can race on them
   and redo stages. One make with `-j` is safe; the release 1.2 work once
@@ -224,7 +295,9 @@ The test command is `make ci`, which `.ci/run` calls after installing its
 packages. It lints the RTL, runs the reference model's unit tests and
 regenerates the directed cases, runs the four-state reset simulation and the
 RTL bench with its issue-phase assertion, runs the sign-off command's lock,
-design, bench, coverage and mutant checks on both levels, synthesizes both
+design, bench, coverage and mutant checks on both levels of release 1.0 and
+of the delivered release 1.3, runs the 1.3 RTL's model tests and bench and
+holds its two new runs to failing on the 1.1 RTL, synthesizes both
 levels, takes both through the full flow to detailed routing with their
 floorplan and route checks (which fail on an unrouted net, a router
 violation or negative slack that `signoff/pending` does not list), proves
@@ -239,11 +312,13 @@ databases, shifts every scan chain and counts the SLVT share.
 | `make slice-route top-route` | each level to its routed database |
 | `make slice-gds top-gds` | the merged GDS of each level |
 | `make eco` | the kit-update ECO of both levels, with views and GDS |
-| `make handoff` | database, DEF, GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels, before and after the ECO |
+| `make handoff` | database, DEF, GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels, for every release |
 | `make eco3` | release 1.2's area recovery of the slice and the top timed again, with views and GDS |
 | `make area-split area-trials` | the slice's area by class and the recovery trials of runs/area_recovery_1.rst |
-| `make signoff` | the whole sign-off of all eight configurations (1.0 before and after the kit update, 1.1 and 1.2, at both levels), and the project's own checks on every set of layouts (`make -j 3` runs the configurations of a level side by side) |
-| `make signoff-1.2` | everything release 1.2 rests on, from a fresh clone, with the sign-off of its two configurations and the project's checks on its layouts |
+| `make bench-1.3 model-1.3 bench-new-on-1.1` | the 1.3 bench and reference model, and the two new runs on the 1.1 RTL, where they must fail |
+| `make eco4` | release 1.3's functional ECO of the slice and the top timed again, with views and GDS |
+| `make signoff` | the whole sign-off of all ten configurations (1.0 before and after the kit update, 1.1, 1.2 and 1.3, at both levels), and the project's own checks on every set of layouts (`make -j 3` runs the configurations of a level side by side) |
+| `make signoff-1.2`, `make signoff-1.3` | everything the release rests on, from a fresh clone, with the sign-off of its two configurations and the project's checks on its layouts |
 | `make release` | every configuration again under the release bars, after a `make signoff SIGNOFF_RECORD=--record` |
 | `make figures` | the layout pictures in `doc/figures` |
 
