@@ -210,13 +210,14 @@ of 97ed287 failed the source-check step: the 1.3 configurations' corners read
 the updated kit's derived Liberty, which a fresh checkout had not built yet;
 92cec39 makes those runs wait for it.
 
-What was not run
-----------------
+Models, and what was not run
+----------------------------
 
-The full ``make model`` (27 runs) was run on the tree with the full-zone
-changes alone, and the three pipeline runs that the flush-credit changes
-touch on the tree with those alone; neither was run again on the merged
-tree, whose models are the union of both changes. The gate-level bench runs the reset runs and
+``make model`` ran on the merged tree of 4a75d17 from 08:46 to 09:12 UTC,
+beside the top's release run: all 29 runs gave their expected outcome
+(rc 0). ``pipeline_completion_waits`` took 249 s of the 300 s limit and
+``protocol_three_zones_capacity`` 193 s, so a slower machine could time them
+out, which the rule reports as a failure. The gate-level bench runs the reset runs and
 the bystander phase on the 1.3 netlists, not the two new runs, which the
 sign-off's ``gatesim`` runs on the routed netlist inside ``refusals`` and
 ``completions``.

@@ -34,11 +34,11 @@ project on the 1.2 layouts, in 2 h 37 min (make exit 0).
 
 The release 1.3 column comes from clean run 6 (runs/signoff_clean_6.rst):
 one `make -j 3 -k signoff-1.3 handoff SIGNOFF_CORES=8 SIGNOFF_RECORD=--record`
-of commit ff49580 in a fresh clone with an empty build folder, from 07:33:07
-to 08:43:20 on 2026-12-25 (1 h 10 min) UTC (make exit 0). It rebuilt both levels and every ECO up to
-release 1.3's, ran the sign-off of the two 1.3 configurations and every
-script of the project on the 1.3 layouts, and issued every hand-off set
-again.
+of commit ff49580 in a fresh clone with an empty build folder, from 07:33 to
+08:43 UTC on 2026-12-25 (1 h 10 min, make exit 0). It rebuilt both levels
+and every ECO up to release 1.3's, ran the sign-off of the two 1.3
+configurations and every script of the project on the 1.3 layouts, and
+issued every hand-off set again.
 
 | level | 1.0 pre-update | 1.0 ECO, updated kit | 1.1 ECO, fair reservations | 1.2 ECO, area recovery | 1.3 ECO, full zone and flush slots |
 |---|---|---|---|---|---|
@@ -154,14 +154,16 @@ ps, hold +6.8 ps, drop 0.872%; 901 cells added, 435 removed, 1,851 resized,
 `signoff/zmc_top_eco4.toml` gives SIGNOFF PASS with 30 passed (setup +24.2 ps,
 hold +13.3 ps, drop 1.705%; drop sum 2.577%; 2 cells added and 9 nets
 rerouted, the top's repair for the slice's new views). `signoff run --release`
-then passed on the slice on the clean run's build (SIGNOFF PASS
-zmc_slice_eco4, 30 passed, record 23 of 23), and the top's release run is
-recorded in runs/release_1_3.rst. Release 1.3 also writes the top's timing
-views without the input driver (they came out byte for byte the same, see
-doc/integration.rst, Clocks), gives the routed top the same slack check as the
-slice in CI (`make top-route-check`), and has CI run the 1.3 RTL's model
-tests, bench and the sign-off command's source checks on both 1.3
-configurations. `make signoff` now holds all ten configurations.
+then passed on both, on the clean run's build with `runs/signoff.csv` as that
+run wrote it: SIGNOFF PASS zmc_slice_eco4 (30 passed) and zmc_top_eco4 (31
+passed), nothing open, every recorded figure within 2% (runs/release_1_3.rst).
+Release 1.3 is the commit that records these runs, and rests on clean run 6 of
+ff49580. Release 1.3 also writes the top's timing views without the input
+driver (they came out byte for byte the same, see doc/integration.rst,
+Clocks), gives the routed top the same slack check as the slice in CI (`make
+top-route-check`), and has CI run the 1.3 RTL's model tests, bench and the
+sign-off command's source checks on both 1.3 configurations. `make signoff`
+now holds all ten configurations.
 
 ## Targets and results
 
@@ -307,7 +309,7 @@ databases, shifts every scan chain and counts the SLVT share.
 | target | what it does |
 |---|---|
 | `make bench` | every bench run in Verilator, with the FIGURE lines |
-| `make model` | the two Murphi models (outside CI, about 21 minutes) |
+| `make model` | the 29 runs of the two Murphi models (outside CI, about 26 minutes) |
 | `make synth-slice synth-top` | synthesis of each level |
 | `make slice-route top-route` | each level to its routed database |
 | `make slice-gds top-gds` | the merged GDS of each level |
