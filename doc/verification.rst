@@ -471,6 +471,12 @@ missing input or tool, a crash or a time-out, fails.
      - Aspect ratio 2 within 0.01, channels at most 12 um, 16 core chains
        and one ``clk_axil`` chain, the core chains' spine segments equal
        within three flops, every scan flop on a chain
+   * - ``top-route-check``
+     - The routed top's summary from its route stage: unrouted nets, router
+       and antenna violations, and the worst setup and hold slack of the
+       slow and fast corners on the extracted wires
+     - None, and no negative slack unless ``signoff/pending`` lists
+       ``zmc_top:slack``. Fails on a missing, short or unparsable summary
 
 The spine's middle cut is counted by the top's placement and routing stages
 for the record (ZMC specification, Floorplan). The flow stops on any
