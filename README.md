@@ -79,10 +79,10 @@ supply bar stood 37 nm from signal wires ending on the macro's pins. The
 grid step now keeps supply vias 0.15 um from a macro's pin stubs, and the
 floorplan check holds every macro to it.
 
-`.ci/run` in a fresh clone of ff49580 with an empty HOME passed all 24
-steps of `make ci` (1282 s, 07:35 to 07:57 UTC on 2026-12-25, beside clean
-run 6 on the same machine); the commits after it change the whole-sign-off
-targets, documents and records only. The RTL is frozen
+`.ci/run` in a fresh clone of b065685 with an empty HOME passed all 24
+steps of `make ci` (1470 s, 09:47 to 10:12 UTC on 2026-12-25; the sign-off
+source checks of four configurations took 733 s of it); the commits after it
+change only documents. The RTL is frozen
 (runs/rtl_freeze.rst); releases change it only through patches of a copy.
 What is open is listed under "Open items" below; `signoff/pending` holds two
 rows of the project's own, `slice_utilization_1_2` and
