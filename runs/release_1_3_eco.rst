@@ -208,8 +208,8 @@ in a fresh clone of ff49580 with an empty HOME passed all 24 steps in 1,282 s
 source checks took 743 s of it, the 1.3 bench steps 129 s. A first CI run
 of 97ed287 failed the source-check step: the 1.3 configurations' corners read
 the updated kit's derived Liberty, which a fresh checkout had not built yet;
-92cec39 makes those runs wait for it. ``.ci/run`` of b065685, with the
-machine otherwise quiet but for a Murphi run's end, passed all 24 steps in
+92cec39 makes those runs wait for it. ``.ci/run`` of b065685, with the machine to
+itself, passed all 24 steps in
 1,470 s (09:47 to 10:12 UTC), the source checks 733 s of it.
 
 Models, and what was not run
