@@ -42,7 +42,7 @@ include tools/tools.mk
 -include eco/eco2.mk
 -include eco/eco3.mk
 -include eco/release_1_3.mk
--include eco/eco4.mk
+-include eco/eco5.mk
 
 # Defaults that the flow's fragment may override
 SYNTH_SDC_zmc_slice ?= constraints/zmc_slice_func.sdc
@@ -160,8 +160,8 @@ ci:
 # their levels and checks. The level runs come first, so that with make -j 3
 # the three runs of one level go side by side. At most two top runs share the
 # machine, since three together need more memory than it has.
-signoff: $(addprefix signoff-,$(LEVELS) $(ECO_LEVELS) $(ECO2_LEVELS) $(ECO3_LEVELS) $(ECO4_LEVELS)) \
-  $(SIGNOFF_SCRIPTS) $(ECO_SCRIPTS) $(ECO2_SCRIPTS) $(ECO3_SCRIPTS) $(ECO4_SCRIPTS)
+signoff: $(addprefix signoff-,$(LEVELS) $(ECO_LEVELS) $(ECO2_LEVELS) $(ECO3_LEVELS) $(ECO5_LEVELS)) \
+  $(SIGNOFF_SCRIPTS) $(ECO_SCRIPTS) $(ECO2_SCRIPTS) $(ECO3_SCRIPTS) $(ECO5_SCRIPTS)
 
 signoff-zmc_top: signoff-zmc_slice
 signoff-zmc_top_eco2: | signoff-zmc_top
@@ -169,7 +169,7 @@ signoff-zmc_top_eco2: | signoff-zmc_top
 # would add the 1.0 runs to a run of release 1.2 alone.
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 signoff-zmc_top_eco3: | signoff-zmc_top_eco
-signoff-zmc_top_eco4: | signoff-zmc_top_eco2
+signoff-zmc_top_eco5: | signoff-zmc_top_eco2
 endif
 
 signoff-%: $$(FINAL_$$*) FORCE
@@ -179,7 +179,7 @@ signoff-%: $$(FINAL_$$*) FORCE
 # open and compare the main figures with runs/signoff.csv, so the record is
 # written by an earlier run (make signoff SIGNOFF_RECORD=--record).
 .PHONY: release
-release: $(addprefix release-,$(LEVELS) $(ECO_LEVELS) $(ECO2_LEVELS) $(ECO3_LEVELS) $(ECO4_LEVELS))
+release: $(addprefix release-,$(LEVELS) $(ECO_LEVELS) $(ECO2_LEVELS) $(ECO3_LEVELS) $(ECO5_LEVELS))
 
 release-zmc_top: release-zmc_slice
 release-zmc_top_eco: release-zmc_slice_eco

@@ -179,11 +179,11 @@ eco3-ir-sum: $(addprefix signoff-,$(ECO3_LEVELS))
 	python3 checks/ir_sum.py --slice $(BUILD)/signoff/zmc_slice_eco3/report.json --top $(BUILD)/signoff/zmc_top_eco3/report.json
 
 # Floorplan, pin and scan targets of both levels. The slice is held to the
-# utilization target of a fresh floorplan, as release 1.0 was; a miss that
-# signoff/pending lists under slice_utilization_1_2 is printed as a listed
-# miss, and any other failure fails the rule.
+# utilization target of a fresh floorplan, as release 1.0 was. Above it, the
+# slice passes only within the figure that signoff/pending gives under
+# slice_utilization_1_2; any other failure fails the rule.
 eco3-floorplan: TOOL_THREADS = $(ECO_THREADS)
-eco3-floorplan: $(SLICE_ECO3)/6_final.odb $(TOP_ECO3)/6_final.odb
+eco3-floorplan: $(SLICE_ECO3)/6_final.odb $(TOP_ECO3)/6_final.odb checks/listed_utilization.py signoff/pending
 	@mkdir -p $(ECO3_CHECKS)
 	CHECK_DB=$(SLICE_ECO3)/6_final.odb \
 	  $(call route_stage,flow/checks/floorplan_check.tcl,$(ECO3_CHECKS)/floorplan_slice.log) > /dev/null; \
@@ -191,10 +191,8 @@ eco3-floorplan: $(SLICE_ECO3)/6_final.odb $(TOP_ECO3)/6_final.odb
 	  grep -E '^(ok|FAIL) +utilization ' $(ECO3_CHECKS)/floorplan_slice.log; \
 	  failed=$$(grep -E '^FAIL ' $(ECO3_CHECKS)/floorplan_slice.log | grep -vE '^FAIL +utilization ' | wc -l); \
 	  [ $$failed -eq 0 ] || { grep -E '^FAIL ' $(ECO3_CHECKS)/floorplan_slice.log; exit 1; }; \
-	  if grep -qE '^FAIL +utilization ' $(ECO3_CHECKS)/floorplan_slice.log; then \
-	    grep -qE '^slice_utilization_1_2[[:space:]]' signoff/pending || exit 1; \
-	    echo "utilization: FAIL, listed miss (signoff/pending slice_utilization_1_2)"; \
-	  fi
+	  python3 checks/listed_utilization.py --log $(ECO3_CHECKS)/floorplan_slice.log --pending signoff/pending \
+	    --row slice_utilization_1_2
 	grep -c '^ok ' $(ECO3_CHECKS)/floorplan_slice.log
 	CHECK_DB=$(TOP_ECO3)/6_final.odb SLICE_ABSTRACT=$(SLICE_ECO3)/views \
 	  $(call route_stage,flow/checks/top_floorplan_check.tcl,$(ECO3_CHECKS)/floorplan_top.log) > /dev/null \

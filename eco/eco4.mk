@@ -1,3 +1,9 @@
+# Not included by the Makefile. This was release 1.3's first layout: the
+# whole new fan-in cones of the changed registers (eco/cone_patch.py), which
+# left the slice at 63.5% of its rows. Release 1.3's layout is now made by
+# eco/eco5.mk; this fragment, with signoff/zmc_*_eco4.toml and
+# designs/zmc_*_eco4.json, runs at commit b065685.
+#
 # Release 1.3: the mends of a full zone's record and of the flush engine's
 # issue slots as a functional ECO of the slice on release 1.2's routed
 # database, the top timed again with the slice's new views, and the checks

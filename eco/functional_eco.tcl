@@ -210,13 +210,22 @@ puts "eco: $removed gates swept"
 
 # Placement of the new cells: each starts at the mean of the placed cells it
 # connects to, new neighbours following over a few passes, then the
-# legalizer moves only them
+# legalizer moves only them. With ECO_PLACE=median a cell starts at the
+# median in x and in y instead, which keeps a gate that joins a far, early
+# signal to a path on the line between that path's cells.
+set place_median [expr {[info exists ::env(ECO_PLACE)] && $::env(ECO_PLACE) eq "median"}]
+proc median {values} {
+    set values [lsort -integer $values]
+    lindex $values [expr {([llength $values] - 1) / 2}]
+}
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 for {set pass 0} {$pass < 4} {incr pass} {
     foreach inst $added {
         set sum_x 0
         set sum_y 0
         set count 0
+        set xs {}
+        set ys {}
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
@@ -228,10 +237,16 @@ for {set pass 0} {$pass < 4} {incr pass} {
                 incr sum_x $x
                 incr sum_y $y
                 incr count
+                lappend xs $x
+                lappend ys $y
             }
         }
         if {$count > 0} {
-            $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+            if {$place_median} {
+                $inst setLocation [median $xs] [median $ys]
+            } else {
+                $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+            }
             $inst setPlacementStatus PLACED
         }
     }
@@ -513,7 +528,9 @@ proc worst_slack_of {scene side} {
     tcl::mathfunc::min {*}$slacks
 }
 
-for {set round 1} {$round <= 4} {incr round} {
+# ECO_REPAIR_ROUNDS lowers the count of rounds, where a later stage repairs
+set repair_rounds [expr {[info exists ::env(ECO_REPAIR_ROUNDS)] ? $::env(ECO_REPAIR_ROUNDS) : 4}]
+for {set round 1} {$round <= $repair_rounds} {incr round} {
     set round_cells [cell_state]
     global_route -start_incremental
     repair_timing -setup -setup_margin $eco_setup_margin {*}[hook_options repair_timing]

@@ -7,7 +7,7 @@ R13         := $(BUILD)/release_1_3
 R13_SRC     := $(R13)/src
 R13_PATCH   := eco/full_zone_flush_slots.patch
 R13_PATCHED := $(R13)/src.patched
-R13_LEVEL   := zmc_top_eco4
+R13_LEVEL   := zmc_top_eco5
 
 .PHONY: release-1.3-sources bench-1.3 bench-new-on-1.1 model-1.3 gate-resets-1.3
 
@@ -104,8 +104,8 @@ bench-new-on-1.1: $(R13_BENCH_11)/obj/zmc_tb
 
 # Reset runs of tb/bench.mk on the release's netlists with the patched bench,
 # and the bystander phase as one more run
-R13_GATE_TOP   = $(call r11_given,GATE_TOP_NETLIST,build/zmc_top_eco4/6_final.v)
-R13_GATE_SLICE = $(call r11_given,GATE_SLICE_NETLIST,build/zmc_slice_eco4/6_final.v)
+R13_GATE_TOP   = $(call r11_given,GATE_TOP_NETLIST,build/zmc_top_eco5/6_final.v)
+R13_GATE_SLICE = $(call r11_given,GATE_SLICE_NETLIST,build/zmc_slice_eco5/6_final.v)
 R13_GATE_DIR   = $(call r11_given,GATE_DIR,$(R13)/bench_gate)
 
 gate-resets-1.3: TOOL_THREADS = 4
@@ -139,8 +139,8 @@ gate-resets-1.3: $(R13_PATCHED) $(R13_GATE_TOP) $(R13_GATE_SLICE)
 # configurations, which run beside release 1.0's in make signoff-ci
 .PHONY: signoff-ci-1.3
 signoff-ci-1.3:
-	$(MAKE) --no-print-directory -j 2 signoff-ci-zmc_slice_eco4 signoff-ci-zmc_top_eco4
+	$(MAKE) --no-print-directory -j 2 signoff-ci-zmc_slice_eco5 signoff-ci-zmc_top_eco5
 # Their corners read the derived kit of the update
-signoff-ci-zmc_slice_eco4 signoff-ci-zmc_top_eco4: $(R13_PATCHED) $(KIT_UPDATE)/banned_cells.txt
-SIGNOFF_CI_LEVELS += zmc_slice_eco4 zmc_top_eco4
+signoff-ci-zmc_slice_eco5 signoff-ci-zmc_top_eco5: $(R13_PATCHED) $(KIT_UPDATE)/banned_cells.txt
+SIGNOFF_CI_LEVELS += zmc_slice_eco5 zmc_top_eco5
 CI_EXTRA_STEPS += model-1.3 bench-1.3 bench-new-on-1.1

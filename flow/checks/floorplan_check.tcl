@@ -194,11 +194,11 @@ set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 # flow's placer used, above which the placer would not have packed cells.
 if {[info exists ::env(CHECK_ECO_OUTLINE)] && $::env(CHECK_ECO_OUTLINE) ne ""} {
     verdict utilization [expr {$utilization <= 100.0 * $place_density}] \
-        [format "%.1f%% (%.0f um2 of cells and taps over %.0f um2 of rows; floorplan target %.0f%%, ECO ceiling %.0f%%)" \
+        [format "%.2f%% (%.1f um2 of cells and taps over %.1f um2 of rows; floorplan target %.0f%%, ECO ceiling %.0f%%)" \
              $utilization $cell_area $row_area $utilization_target [expr {100.0 * $place_density}]]
 } else {
     verdict utilization [expr {$utilization <= $utilization_target && $utilization >= $utilization_target - 12.0}] \
-        [format "%.1f%% (%.0f um2 of cells and taps over %.0f um2 of rows in %.0f um2 of core; target %.0f%%)" \
+        [format "%.2f%% (%.1f um2 of cells and taps over %.1f um2 of rows in %.0f um2 of core; target %.0f%%)" \
              $utilization $cell_area $row_area $core_area $utilization_target]
 }
 
