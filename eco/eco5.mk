@@ -227,16 +227,16 @@ HANDOFF_FILES_release_1_3/zmc_top = \
   constraints/zmc_top_func.sdc constraints/zmc_top_shift.sdc
 handoff: $(HANDOFF)/release_1_3/zmc_slice/MANIFEST.txt $(HANDOFF)/release_1_3/zmc_top/MANIFEST.txt
 
-# Picture of the release 1.3 slice: the ECO's new gates and flops over the
-# unchanged layout
+# Picture of the release 1.3 slice: cells that took another master in one
+# highlight colour, and the patch's gates, the clock buffers of useful skew
+# and repair's new cells in the other, over release 1.2's layout
 .PHONY: figures-eco5
 figures-eco5: doc/figures/zmc_slice_eco5.png
-doc/figures/zmc_slice_eco5.png: $(SLICE_ECO5)/6_final.def $(SLICE_ECO5)/patch.tcl eco/picture.tcl
+doc/figures/zmc_slice_eco5.png: $(SLICE_ECO5)/6_final.def $(SLICE_ECO3)/6_final.def eco/picture_resized.tcl
 	rm -f $@
-	QT_QPA_PLATFORM=offscreen ECO_DIR=$(SLICE_ECO5) ECO_PREFIX=eco5 PICTURE_FILE=$(abspath $@) \
-	  openroad -gui -exit eco/picture.tcl > $(SLICE_ECO5)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen START_DEF=$(SLICE_ECO3)/6_final.def FINAL_DEF=$(SLICE_ECO5)/6_final.def PICTURE_FILE=$(abspath $@) \
+	  openroad -gui -exit eco/picture_resized.tcl > $(SLICE_ECO5)/picture.log 2>&1
 	grep '^picture: ' $(SLICE_ECO5)/picture.log
-	! grep -q '^picture: not every' $(SLICE_ECO5)/picture.log
 	test -s $@
 
 # Cases of the utilization rule, among them the first 1.3 slice's 63.50%

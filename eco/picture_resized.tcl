@@ -1,6 +1,6 @@
-# Picture of the release 1.2 slice after area recovery, drawn from its DEF
-# offscreen: cells that took another size in one highlight colour, hold
-# cells added by the ECO in another, over the unchanged layout.
+# Picture of a slice after area recovery or an ECO, drawn from its DEF
+# offscreen: cells that took another size in one highlight colour, cells
+# added by the ECO in another, over the unchanged layout.
 
 set ::views_only 1
 source flow/common.tcl
