@@ -382,10 +382,14 @@ with the slice's new views. For chip integration:
 * The timing views, netlists, SPEF and GDS of both levels are issued again in
   ``build/handoff/release_1_3``. Port budgets and constraints are unchanged.
 * Scan chains keep release 1.1's order and lengths. The slice's chain report
-  is ``build/zmc_slice_eco4/reports/scan_chains.txt``, equal to release 1.1's.
-* The ECO added no flop. It replaced the input cones of 167 registers of the
-  slice's ingress, map cache, zone state and flush queue, and repair resized
-  or buffered about 2,400 cells around them.
+  is ``build/zmc_slice_eco5/reports/scan_chains.txt``, equal to release 1.1's.
+* The ECO added no flop. One gate mends the flush engine's request, and 89
+  gates give two registers of the zone state their new functions. 26
+  registers inside the slice, none on a port path, are clocked 33 to 63 ps
+  later than the tree gives them (useful skew, 27 clock buffers), and 1,020
+  cells took a smaller drive. Registers on port paths keep their clock,
+  which sign-off holds near the mean arrival; the timing views are written
+  again from the new slice, one corner a session.
 
-The slice uses 63.5% of its rows, against release 1.2's 62.7% and the 62% of
-a fresh floorplan (runs/release_1_3_eco.rst).
+The slice uses 62.63% of its rows, against release 1.2's 62.71% and the 62%
+of a fresh floorplan (runs/release_1_3_layout.rst).

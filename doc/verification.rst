@@ -471,6 +471,17 @@ missing input or tool, a crash or a time-out, fails.
      - Aspect ratio 2 within 0.01, channels at most 12 um, 16 core chains
        and one ``clk_axil`` chain, the core chains' spine segments equal
        within three flops, every scan flop on a chain
+   * - ``eco3-floorplan``, ``eco5-floorplan`` (utilization)
+     - The routed slice of release 1.2 and of release 1.3 against the
+       target of a fresh floorplan, with ``checks/listed_utilization.py``
+       reading the release's row of ``signoff/pending``
+       (``slice_utilization_1_2``, ``slice_utilization_1_3``), which gives
+       the figure the release was accepted at
+     - At most 62%, or above it within the row's figure (a listed miss).
+       Fails above the row's figure, with a row left once the target is
+       met, with no row on a miss, and on a log or row that does not parse
+       (eleven cases in ``checks/test_listed_utilization.py``, in CI; it
+       fails on the first 1.3 slice's 63.50% against 62.70%)
    * - ``top-route-check``
      - The routed top's summary from its route stage: unrouted nets, router
        and antenna violations, and the worst setup and hold slack of the

@@ -386,7 +386,7 @@ note_area "resized and routed"
 # below the aim or hold more than a ps below its margin. Each round aims
 # setup 2 ps above the aim, since routing the round's own changes moves the
 # slack of the paths near them by a few ps either way; hold aims at its
-# margin, since 2 ps more there took 200 hold cells.
+# margin, since 2 ps more there took 206 cells (9.4 um2) in one round.
 for {set round 1} {$round <= 6} {incr round} {
     set setup [worst_slack_of slow max]
     set hold [worst_slack_of fast min]

@@ -60,3 +60,6 @@ release_1_3_eco_slice,2026-12-25,ff49580,zmc_slice,1.3 ECO to GDS,15.6,0.0,7.8,0
 release_1_3_eco_top,2026-12-25,ff49580,zmc_top,1.3 ECO to GDS,24.0,0.0,13.4,0,0,,58851
 signoff_clean_6_slice_eco4,2026-12-25,ff49580,zmc_slice,1.3 ECO sign-off PASS,26.4,0.0,6.8,0,0,3832.4,26500
 signoff_clean_6_top_eco4,2026-12-25,ff49580,zmc_top,1.3 ECO sign-off PASS,24.2,0.0,13.3,0,0,6344.4,45970
+release_1_3_area_trial,2026-12-25,3091454,zmc_slice,1.2's area recovery on the first 1.3 slice (trial),15.6,,10.1,0,0,3870.1,
+release_1_3_layout_slice,2026-12-25,5f6c572,zmc_slice,1.3 layout (patch and recovery) to GDS,9.3,0.0,9.8,0,0,3821.3,27603
+release_1_3_layout_top,2026-12-25,5f6c572,zmc_top,1.3 layout (top timed again) to GDS,24.0,0.0,13.4,0,0,,58850
