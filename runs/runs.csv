@@ -63,3 +63,5 @@ signoff_clean_6_top_eco4,2026-12-25,ff49580,zmc_top,1.3 ECO sign-off PASS,24.2,0
 release_1_3_area_trial,2026-12-25,3091454,zmc_slice,1.2's area recovery on the first 1.3 slice (trial),15.6,,10.1,0,0,3870.1,
 release_1_3_layout_slice,2026-12-25,5f6c572,zmc_slice,1.3 layout (patch and recovery) to GDS,9.3,0.0,9.8,0,0,3821.3,27603
 release_1_3_layout_top,2026-12-25,5f6c572,zmc_top,1.3 layout (top timed again) to GDS,24.0,0.0,13.4,0,0,,58850
+signoff_clean_7_slice_eco5,2026-12-25,5f6c572,zmc_slice,1.3 layout sign-off PASS,14.1,0.0,8.4,0,0,3779.5,26170
+signoff_clean_7_top_eco5,2026-12-25,5f6c572,zmc_top,1.3 layout sign-off PASS,24.2,0.0,13.3,0,0,6344.3,45969

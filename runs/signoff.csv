@@ -100,6 +100,27 @@ zmc_slice_eco4,setup_slack_ns,0.026405
 zmc_slice_eco4,synth_cells,22063
 zmc_slice_eco4,timed_endpoints,21680
 zmc_slice_eco4,wire_length_um,251227
+zmc_slice_eco5,bench_append_latency_cycles,8
+zmc_slice_eco5,bench_bystander_worst_other_pages,3
+zmc_slice_eco5,bench_bystander_worst_retries,4
+zmc_slice_eco5,bench_idle_end_ns,37318
+zmc_slice_eco5,bench_idle_start_ns,35578
+zmc_slice_eco5,bench_load_end_ns,5907
+zmc_slice_eco5,bench_load_start_ns,2425
+zmc_slice_eco5,bench_slice_ops_per_kcycle,500
+zmc_slice_eco5,bench_slice_ops_with_fills_per_kcycle,410
+zmc_slice_eco5,cell_area_um2,3779.53
+zmc_slice_eco5,core_area_um2,14249.4
+zmc_slice_eco5,die_area_um2,14772.9
+zmc_slice_eco5,excepted_endpoints,0
+zmc_slice_eco5,exceptions,2
+zmc_slice_eco5,hold_slack_ns,0.00844
+zmc_slice_eco5,period_ns,0.87
+zmc_slice_eco5,power_mw,60.0054
+zmc_slice_eco5,setup_slack_ns,0.014088
+zmc_slice_eco5,synth_cells,22063
+zmc_slice_eco5,timed_endpoints,21680
+zmc_slice_eco5,wire_length_um,243504
 zmc_top,bench_append_latency_cycles,8
 zmc_top,bench_idle_end_ns,37318
 zmc_top,bench_idle_start_ns,35578
@@ -211,3 +232,26 @@ zmc_top_eco4,setup_slack_ns,0.024248
 zmc_top_eco4,synth_cells,23978
 zmc_top_eco4,timed_endpoints,42726
 zmc_top_eco4,wire_length_um,757903
+zmc_top_eco5,bench_append_latency_cycles,8
+zmc_top_eco5,bench_bystander_worst_other_pages,3
+zmc_top_eco5,bench_bystander_worst_retries,4
+zmc_top_eco5,bench_idle_end_ns,37318
+zmc_top_eco5,bench_idle_start_ns,35578
+zmc_top_eco5,bench_load_end_ns,5907
+zmc_top_eco5,bench_load_start_ns,2425
+zmc_top_eco5,bench_slice_ops_per_kcycle,500
+zmc_top_eco5,bench_slice_ops_with_fills_per_kcycle,410
+zmc_top_eco5,cell_area_um2,6344.3
+zmc_top_eco5,core_area_um2,177060
+zmc_top_eco5,die_area_um2,178993
+zmc_top_eco5,die_aspect,2
+zmc_top_eco5,excepted_endpoints,8
+zmc_top_eco5,exceptions,8
+zmc_top_eco5,hold_slack_ns,0.01328
+zmc_top_eco5,max_delays_ns,2.61
+zmc_top_eco5,period_ns,0.87
+zmc_top_eco5,power_mw,488.715
+zmc_top_eco5,setup_slack_ns,0.024248
+zmc_top_eco5,synth_cells,23978
+zmc_top_eco5,timed_endpoints,42726
+zmc_top_eco5,wire_length_um,757903
