@@ -32,12 +32,12 @@ levels, the kit-update ECO, release 1.1 and release 1.2's area recovery, and
 ran the sign-off of the two 1.2 configurations and every script of the
 project on the 1.2 layouts, in 2 h 37 min (make exit 0).
 
-The release 1.3 column comes from clean run 6 (runs/signoff_clean_6.rst):
+The release 1.3 column comes from clean run 7 (runs/signoff_clean_7.rst):
 one `make -j 3 -k signoff-1.3 handoff SIGNOFF_CORES=8 SIGNOFF_RECORD=--record`
-of commit ff49580 in a fresh clone with an empty build folder, from 07:33 to
-08:43 UTC on 2026-12-25 (1 h 10 min, make exit 0). It rebuilt both levels
-and every ECO up to release 1.3's, ran the sign-off of the two 1.3
-configurations and every script of the project on the 1.3 layouts, and
+of commit 5f6c572 in a fresh clone with an empty build folder, from 13:56 to
+15:24 UTC on 2026-12-25 (1 h 28 min, make exit 0). It rebuilt both levels
+and every ECO up to release 1.3's new layout, ran the sign-off of the two
+1.3 configurations and every script of the project on the 1.3 layouts, and
 issued every hand-off set again.
 
 | level | 1.0 pre-update | 1.0 ECO, updated kit | 1.1 ECO, fair reservations | 1.2 ECO, area recovery | 1.3 ECO, full zone and flush slots |
@@ -49,15 +49,16 @@ Every script of the project passes on all five sets of layouts: flat timing
 in both modes, floorplan and route checks, SLVT share, idle power, drop sum,
 four-state and gate-level reset runs (with the `bystander` phase on 1.1 to
 1.3), scan shift through all 25 chains, the kit-update check and the
-banned-cell count. The exceptions are the slice's utilization on 1.2 (62.7%)
-and 1.3 (63.5%) against 62%, which the floorplan check reports as misses
-listed in `signoff/pending`.
+banned-cell count. The exceptions are the slice's utilization on 1.2
+(62.71%) and 1.3 (62.63%) against 62%, which the floorplan check reports as
+misses and the utilization rule passes within the figures that their rows
+of `signoff/pending` give.
 
 ![Release 1.1 slice: the ECO's new gates (green) and new flops (yellow)](doc/figures/zmc_slice_eco2.png)
 
 ![Release 1.2 slice: cells that took a smaller drive or higher Vt (green) and the new hold cells and buffers (yellow)](doc/figures/zmc_slice_eco3.png)
 
-![Release 1.3 slice: the ECO's 469 new gates (green) over release 1.2's layout](doc/figures/zmc_slice_eco4.png)
+![Release 1.3 slice: cells that took another master (green) and the patch's gates, skew buffers and repair cells (yellow) over release 1.2's layout; make figures-eco5 on the routed slice of 5f6c572](doc/figures/zmc_slice_eco5.png)
 
 **Release 1.0.** `signoff run --release` then passed on all four
 configurations, on the clean run's build with `runs/signoff.csv` as that
@@ -79,10 +80,9 @@ supply bar stood 37 nm from signal wires ending on the macro's pins. The
 grid step now keeps supply vias 0.15 um from a macro's pin stubs, and the
 floorplan check holds every macro to it.
 
-`.ci/run` in a fresh clone of b065685 with an empty HOME passed all 24
-steps of `make ci` (1470 s, 09:47 to 10:12 UTC on 2026-12-25; the sign-off
-source checks of four configurations took 733 s of it); the commits after it
-change only documents. The RTL is frozen
+`.ci/run` in a fresh clone of 2fbb32d with an empty HOME passed all 25
+steps of `make ci` (15:01 to 15:23 UTC on 2026-12-25, beside the end of
+clean run 7); the commits after it change only documents and records. The RTL is frozen
 (runs/rtl_freeze.rst); releases change it only through patches of a copy.
 What is open is listed under "Open items" below; `signoff/pending` holds two
 rows of the project's own, `slice_utilization_1_2` and
@@ -145,20 +145,31 @@ completion needs. Both mends and their bench runs `test=full_zone` and
 release 1.1's patch; both runs fail on the 1.2 RTL (`make bench-new-on-1.1`)
 and pass on 1.3, and the reference and protocol models carry the new rules
 with runs that fail on the old ones. The layout is a functional ECO on release
-1.2's routed databases (`make eco4`, runs/release_1_3_eco.rst): 167 register
-inputs of the slice take new cones (469 gates in, 435 swept, no new flop), and
-the patched netlist is proved equal to the 1.3 RTL.
-`signoff/zmc_slice_eco4.toml` gives SIGNOFF PASS with 29 passed (setup +26.4
-ps, hold +6.8 ps, drop 0.872%; 901 cells added, 435 removed, 1,851 resized,
-330 moved and 12,252 nets rerouted against release 1.2),
-`signoff/zmc_top_eco4.toml` gives SIGNOFF PASS with 30 passed (setup +24.2 ps,
-hold +13.3 ps, drop 1.705%; drop sum 2.577%; 2 cells added and 9 nets
+1.2's routed databases (`make eco5`, runs/release_1_3_layout.rst) that
+changes the logic only where the mends enter it: `eco/rectify_patch.py`
+finds the nets of the layout at which the new function enters and proves
+every register input that its patch reaches with Z3. One AND gate mends the
+flush engine's request for 165 register inputs, and the two hand-over
+registers of the zone state take their whole new cones: 90 gates, no new
+flop. After it, 26 registers inside the slice that lie on no port path are
+clocked 33 to 63 ps later (useful skew, 27 clock buffers), and 1,020 cells
+with slack to spare take smaller drives. The slice is at 62.63% of its rows
+(release 1.2: 62.71%) and is proved equal to the 1.3 RTL. The first 1.3
+layout, which copied the whole new cones of 167 registers and reached
+63.5% (`make eco4`, runs/release_1_3_eco.rst), is replaced; `eco/eco4.mk`,
+`signoff/zmc_*_eco4.toml` and `designs/zmc_*_eco4.json` stay in the tree,
+out of the build and CI, and run at commit b065685.
+`signoff/zmc_slice_eco5.toml` gives SIGNOFF PASS with 29 passed (setup +14.1
+ps, hold +8.4 ps, drop 0.872%; 144 cells added, 8 removed, 1,178 resized,
+377 moved and 5,663 nets rerouted against release 1.2),
+`signoff/zmc_top_eco5.toml` gives SIGNOFF PASS with 30 passed (setup +24.2 ps,
+hold +13.3 ps, drop 1.702%; drop sum 2.574%; 1 cell added and 7 nets
 rerouted, the top's repair for the slice's new views). `signoff run --release`
 then passed on both, on the clean run's build with `runs/signoff.csv` as that
-run wrote it: SIGNOFF PASS zmc_slice_eco4 (30 passed) and zmc_top_eco4 (31
+run wrote it: SIGNOFF PASS zmc_slice_eco5 (30 passed) and zmc_top_eco5 (31
 passed), nothing open, every recorded figure within 2% (runs/release_1_3.rst).
-Release 1.3 is the commit that records these runs, and rests on clean run 6 of
-ff49580. Release 1.3 also writes the top's timing views without the input
+Release 1.3 is the commit that records these runs, and rests on clean run 7 of
+5f6c572. Release 1.3 also writes the top's timing views without the input
 driver (they came out byte for byte the same, see doc/integration.rst,
 Clocks), gives the routed top the same slack check as the slice in CI (`make
 top-route-check`), and has CI run the 1.3 RTL's model tests, bench and the
@@ -174,25 +185,25 @@ one record a run).
 
 | target | limit | 1.0 pre-update | 1.0 ECO, updated kit | 1.1 ECO, fair reservations | 1.2 ECO, area recovery | 1.3 ECO, full zone and flush slots |
 |---|---|---|---|---|---|---|
-| setup slack, slice | >= 0 at 870 ps | +33.8 ps | +30.8 ps | +14.3 ps | +15.2 ps | +26.4 ps |
-| hold slack, slice | >= 0 | +6.9 ps | +7.7 ps | +9.0 ps | +7.9 ps | +6.8 ps |
+| setup slack, slice | >= 0 at 870 ps | +33.8 ps | +30.8 ps | +14.3 ps | +15.2 ps | +14.1 ps |
+| hold slack, slice | >= 0 | +6.9 ps | +7.7 ps | +9.0 ps | +7.9 ps | +8.4 ps |
 | setup slack, top | >= 0 at 870 ps | +29.8 ps | +24.2 ps | +24.2 ps | +24.2 ps | +24.2 ps |
 | hold slack, top | >= 0 | +9.7 ps | +13.3 ps | +13.3 ps | +13.3 ps | +13.3 ps |
-| flat timing across the hierarchy, func | >= 0 | setup +26.0 ps, hold +6.9 ps | setup +18.5 ps, hold +8.2 ps | setup +4.1 ps, hold +9.0 ps | setup +6.1 ps, hold +8.1 ps | setup +12.3 ps, hold +7.1 ps |
+| flat timing across the hierarchy, func | >= 0 | setup +26.0 ps, hold +6.9 ps | setup +18.5 ps, hold +8.2 ps | setup +4.1 ps, hold +9.0 ps | setup +6.1 ps, hold +8.1 ps | setup +9.7 ps, hold +8.9 ps |
 | flat timing across the hierarchy, shift | >= 0 | setup +638.0 ps, hold +12.0 ps | setup +627.6 ps, hold +14.5 ps | setup +627.6 ps, hold +14.5 ps | setup +627.6 ps, hold +14.5 ps | setup +627.6 ps, hold +14.5 ps |
 | operations accepted per slice per 1000 cycles | >= 500 | 500 | 500 | 500 | 500 | 500, and 498 in any 1000-cycle window at the ports with the flush engine running |
 | uncontended append latency | <= 9 cycles | 8 | 8 | 8 | 8 | 8 |
-| SLVT share of cells | <= 35% | slice 5.3%, top 8.8% | slice 5.2%, top 8.3% | slice 5.4%, top 8.3% | slice 3.9%, top 8.3% | slice 10.1%, top 8.3% |
-| idle standard-cell power of the block | <= 15% of full load | 4.13% | 4.07% | 3.85% | 3.84% | 4.00% |
-| static IR drop, slice + top | <= 3% (1.0% + 2.0%) | 2.553% (slice 0.872%, top 1.681%) | 2.555% (slice 0.872%, top 1.683%) | 2.575% (slice 0.872%, top 1.703%) | 2.572% (slice 0.872%, top 1.700%) | 2.577% (slice 0.872%, top 1.705%) |
+| SLVT share of cells | <= 35% | slice 5.3%, top 8.8% | slice 5.2%, top 8.3% | slice 5.4%, top 8.3% | slice 3.9%, top 8.3% | slice 4.2%, top 8.3% |
+| idle standard-cell power of the block | <= 15% of full load | 4.13% | 4.07% | 3.85% | 3.84% | 3.83% |
+| static IR drop, slice + top | <= 3% (1.0% + 2.0%) | 2.553% (slice 0.872%, top 1.681%) | 2.555% (slice 0.872%, top 1.683%) | 2.575% (slice 0.872%, top 1.703%) | 2.572% (slice 0.872%, top 1.700%) | 2.574% (slice 0.872%, top 1.702%) |
 | banned cells of the kit update | none | 207 (27 a slice, 180 top) | 0 | 0 | 0 | 0 |
 | slice die area | <= 14,780 um2 | 14,773 um2 (135.432 x 109.08 um) | same | same | same | same |
 | top die area and aspect | <= 179,000 um2, 1.99 to 2.01 | 178,993 um2, 2.0 (598.32 x 299.16 um) | same | same | same | same |
-| slice utilization (cells and taps over free core) | 62% | 61.5% | 61.5% | 64.5% | 62.7% (over the target, see Open items) | 63.5% (over the target, see Open items) |
+| slice utilization (cells and taps over free core) | 62% | 61.5% | 61.5% | 64.5% | 62.71% (over the target, see Open items) | 62.63% (over the target, see Open items) |
 | channels between slices | <= 12 um | 10.008 um | same | same | same | same |
 | line and branch coverage | >= 90% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% |
 | scan shift through every chain | all | 8 slice and 17 top chains | 8 and 17 | 8 and 17 | 8 and 17 | 8 and 17 |
-| placed instances (cells and taps, no fill) | about 320,000 (estimate) | 26,603 a slice, 58,645 top, 271,469 in all | 26,609 a slice, 58,833 top, 271,705 in all | 27,736 a slice, 58,843 top, 280,731 in all | 27,467 a slice, 58,849 top, 278,585 in all | 27,933 a slice, 58,851 top, 282,315 in all |
+| placed instances (cells and taps, no fill) | about 320,000 (estimate) | 26,603 a slice, 58,645 top, 271,469 in all | 26,609 a slice, 58,833 top, 271,705 in all | 27,736 a slice, 58,843 top, 280,731 in all | 27,467 a slice, 58,849 top, 278,585 in all | 27,603 a slice, 58,850 top, 279,674 in all |
 
 The placed instances fall short of the planned 320,000 because the estimate
 assumed wider datapaths than the RTL has; `WINDOW_BLOCKS` is at its largest
@@ -211,8 +222,8 @@ the one before):
 | 1.1 fair reservations | `zmc_top` | 10 | 0 | 0 | 0 | 26 |
 | 1.2 area recovery | `zmc_slice` | 711 | 980 | 3,916 | 174 | 10,895 |
 | 1.2 area recovery | `zmc_top` | 6 | 0 | 2 | 0 | 22 |
-| 1.3 full zone and flush slots | `zmc_slice` | 901 | 435 | 1,851 | 330 | 12,252 |
-| 1.3 full zone and flush slots | `zmc_top` | 2 | 0 | 0 | 0 | 9 |
+| 1.3 full zone and flush slots | `zmc_slice` | 144 | 8 | 1,178 | 377 | 5,663 |
+| 1.3 full zone and flush slots | `zmc_top` | 1 | 0 | 0 | 0 | 7 |
 
 Release 1.2 changed a slice's cell power a little: full-load cell power from
 10.46 to 10.37 mW, leakage from 1.312 to 1.308 mW and idle cell power from
@@ -220,14 +231,15 @@ Release 1.2 changed a slice's cell power a little: full-load cell power from
 block's full-load cell power went from 92.42 to 91.75 mW and its idle power
 from 3.85% to 3.84% of it.
 
-Release 1.3 raised a slice's full-load cell power from 10.37 to 10.55 mW,
-its leakage from 1.308 to 1.329 mW and its idle cell power from 0.153 to
-0.178 mW, mostly through the SLVT cells that repair took (3.9% to 10.1% of
-the slice's cells). The block's full-load cell power is 93.15 mW and its idle
-power 4.00% of it.
+Release 1.3 changes a slice's full-load cell power from 10.37 to 10.42 mW
+and its idle cell power from 0.153 to 0.154 mW, and keeps its leakage at
+1.308 mW (SLVT 4.2% of the slice's cells). The block's full-load cell power
+is 92.11 mW and its idle power 3.83% of it.
 
-The run records are runs/signoff_clean_6.rst and runs/release_1_3_eco.rst
-(release 1.3's clean run, and its faults, patch and ECO), runs/release_1_3.rst (its release runs),
+The run records are runs/signoff_clean_7.rst and runs/release_1_3_layout.rst
+(release 1.3's clean run, and its layout: patch, proofs, useful skew and
+smaller drives), runs/release_1_3.rst (its release runs),
+runs/signoff_clean_6.rst and runs/release_1_3_eco.rst (the first 1.3 layout, its faults, patch and ECO),
 runs/signoff_clean_5.rst (release 1.2's clean run),
 runs/area_recovery_1.rst (its area table, trials and ECO),
 runs/signoff_clean_4.rst (the latest clean run of all six 1.0 and 1.1 configurations in one make), runs/signoff_clean_2.rst (the 1.0 clean run; runs/signoff_clean_1.rst was the first, with the DRC fault),
@@ -247,10 +259,16 @@ runs/eco_1.rst (the ECO) and runs/top_route_3.rst (the top's layout).
   drive. A joint coding of a set's record and waiting flags would save about
   23 um2 and was not tried. Release 1.1's slice stays at 64.5%, held by its
   ECO floorplan check to the 70% placement density.
-- Release 1.3's slice is at 63.5% of its rows, 91 um2 over the 62% target
-  (`signoff/pending`, `slice_utilization_1_3`): the ECO's 428 gates and the
-  repair of a first round that missed setup by 31 ps added 48 um2 to release
-  1.2's slice. No area recovery was run after it.
+- Release 1.3's slice is at 62.63% of its rows, 39 um2 of cells over the
+  62% target and 5 um2 under release 1.2's slice (`signoff/pending`,
+  `slice_utilization_1_3`). The patch (90 gates) and its repair add about
+  the area that smaller drives give back; the flops and gates at their
+  smallest drive hold the rest (runs/release_1_3_layout.rst).
+- The 1.3 slice clocks 26 internal registers 33 to 63 ps later than its tree
+  (useful skew); sign-off's clock skew of the slice is 79 ps against 37 ps
+  before. Registers on port paths keep their arrival. The skew rests on the
+  slack of the paths out of those registers, which the sign-off, the flat
+  timing and the repair rounds time; a later ECO near them has to keep it.
 - A fill can still take the one flush credit that a waiting completion needs,
   by the same two-against-one rule that the engine had. The rate rule holds
   only with no fill offered, so no rule is broken, but a stream of fills that
@@ -299,7 +317,8 @@ regenerates the directed cases, runs the four-state reset simulation and the
 RTL bench with its issue-phase assertion, runs the sign-off command's lock,
 design, bench, coverage and mutant checks on both levels of release 1.0 and
 of the delivered release 1.3, runs the 1.3 RTL's model tests and bench and
-holds its two new runs to failing on the 1.1 RTL, synthesizes both
+holds its two new runs to failing on the 1.1 RTL, runs the cases of the
+slice utilization rule, synthesizes both
 levels, takes both through the full flow to detailed routing with their
 floorplan and route checks (which fail on an unrouted net, a router
 violation or negative slack that `signoff/pending` does not list), proves
@@ -318,7 +337,7 @@ databases, shifts every scan chain and counts the SLVT share.
 | `make eco3` | release 1.2's area recovery of the slice and the top timed again, with views and GDS |
 | `make area-split area-trials` | the slice's area by class and the recovery trials of runs/area_recovery_1.rst |
 | `make bench-1.3 model-1.3 bench-new-on-1.1` | the 1.3 bench and reference model, and the two new runs on the 1.1 RTL, where they must fail |
-| `make eco4` | release 1.3's functional ECO of the slice and the top timed again, with views and GDS |
+| `make eco5` | release 1.3's functional ECO of the slice (patch, useful skew, smaller drives) and the top timed again, with views and GDS |
 | `make signoff` | the whole sign-off of all ten configurations (1.0 before and after the kit update, 1.1, 1.2 and 1.3, at both levels), and the project's own checks on every set of layouts (`make -j 3` runs the configurations of a level side by side) |
 | `make signoff-1.2`, `make signoff-1.3` | everything the release rests on, from a fresh clone, with the sign-off of its two configurations and the project's checks on its layouts |
 | `make release` | every configuration again under the release bars, after a `make signoff SIGNOFF_RECORD=--record` |
@@ -336,7 +355,8 @@ tools named in `tools/README.rst`, which also says which tool runs each step;
 all their command lines are in `tools/`. The project also needs the installed
 `signoff` command, which is its sign-off: a level is signed off only when it
 prints SIGNOFF PASS. OpenROAD draws the pictures and times the flat design,
-and KLayout merges the GDS. Rumur checks the Murphi models.
+and KLayout merges the GDS. Rumur checks the Murphi models, and Z3 proves
+the register inputs of release 1.3's patch (`eco/rectify_patch.py`).
 
 ## Documents
 
